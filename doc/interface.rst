@@ -171,7 +171,8 @@ A word is accepted in a cycle in which ``cfg_valid`` and ``cfg_ready`` are both 
 ``cfg_ready`` is high whenever the logic is out of reset, so the port accepts one word per cycle.
 A packet is a header word, with ``cfg_first`` high, followed by ``count`` data words with ``cfg_first`` low.
 After reset the router drops words until it sees a header.
-A header that arrives before the previous packet's count is complete ends that packet, and its missing words are never written.
+The router takes a word as a header only when it expects one, so a word with ``cfg_first`` high inside a packet is taken as data.
+This keeps the partitions, which see no ``cfg_first``, in step with the router.
 
 .. list-table:: Configuration header
    :header-rows: 1

@@ -1,0 +1,69 @@
+Perlis-CORR integration notes
+=============================
+
+Perlis-CORR is delivered as the partition ``corr_part``, hardened once, and the top ``corr_top``, which places it four times.
+For each level you get GDS, LEF, a Liberty view for each corner (ss and ff), the netlist, SPEF and SDC.
+Sizes and pin positions come from the views and the scripts that produce them, and the figures below are the planned ones.
+
+Placing the partition
+---------------------
+
+Place the partition four times in one row along the north edge of the top, as ``u_part0`` to ``u_part3`` from west to east.
+Every instance has the same orientation (R0), and neighbours stand 25 um apart.
+Do not mirror or rotate an instance, because the feedthrough pins of neighbours must face each other at the same heights.
+
+Connect each neighbour's ``snap_out_*`` pins to the next instance's ``snap_in_*`` pins straight across the 25 um channel.
+``u_part0`` takes ``snap_in_*`` from the top's west ports and ``u_part3`` drives the top's east ports, with no register in the top.
+All other partition pins are on the south edge and connect to the top's registers in the channel below each partition.
+
+Each partition takes its four scan chains from the top's scan ports as Perlis-CORR interface, Top ports, assigns them, and its ``rst_n`` from its own distribution register in the top.
+
+Feedthrough pin order
+---------------------
+
+The feedthrough pins are on met3, in a band along the north part of the west and east edges.
+``snap_in_*`` on the west edge and ``snap_out_*`` on the east edge use the same heights, bit for bit.
+
+.. list-table:: Order from north to south
+   :header-rows: 1
+
+   * - Position
+     - West edge
+     - East edge
+   * - 1
+     - ``snap_in_valid``
+     - ``snap_out_valid``
+   * - 2 to 17
+     - ``snap_in_addr[15]`` down to ``snap_in_addr[0]``
+     - ``snap_out_addr[15]`` down to ``snap_out_addr[0]``
+   * - 18 to 145
+     - ``snap_in_data[127]`` down to ``snap_in_data[0]``
+     - ``snap_out_data[127]`` down to ``snap_out_data[0]``
+
+The exact heights come from the partition's pin placement script and its LEF.
+If you own the acquisition engine or the block east of the correlator, place your pins in the same order at those heights.
+The top's west and east feedthrough ports sit at the same heights as the partition pins.
+
+Power
+-----
+
+The partition's power pins are its met4 straps.
+Join them from the top's met5 straps, which cross the whole die and are fed at both ends.
+The partition is allowed 1.0% static IR drop and the top 2.0%, so the drop at any partition cell stays within 3% of the supply.
+
+Clock
+-----
+
+Feed each partition's ``clk`` pin early by that partition's insertion delay, taken from its Liberty view at each corner.
+The partition registers must then lie within 0.15 ns of the mean clock arrival at the top's registers, at ss and at ff.
+Every partition port budget counts from that mean.
+
+Constraints and rebudget
+------------------------
+
+All four instances use the partition's single constraint set, and no instance gets constraints of its own.
+The budgets are given in Perlis-CORR specification, Budgets.
+
+After the first flat timing of the four instances in the top, the partition budgets are changed exactly once.
+The rebudget record gives the budgets and the flat slack of all four instances before and after the change.
+No rebudget has been made yet.
