@@ -128,7 +128,7 @@ There is no combinational path from a partition input to a partition output.
 
 A table port has at most one request in flight.
 A request is a one-cycle pulse on ``tbl_*_req`` with the address.
-The response is a one-cycle pulse on ``tbl_*_rvalid`` with the word, four cycles after the request without contention and five or more with it.
+The response is a one-cycle pulse on ``tbl_*_rvalid`` with the word, driven from a top register, so the partition's input register captures it on the fourth rising edge after the one that launched the request without contention, and on the fifth or later with it.
 Responses return in request order.
 
 Reset

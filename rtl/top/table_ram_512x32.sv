@@ -1,0 +1,39 @@
+// Legendre table SRAM, 512 x 32
+
+module table_ram_512x32 (
+  input  logic        clk,
+
+  input  logic        port0_select,
+  input  logic        port0_write,
+  input  logic [8:0]  port0_addr,
+  input  logic [31:0] port0_wdata,
+  output logic [31:0] port0_rdata,
+
+  input  logic        port1_select,
+  input  logic [8:0]  port1_addr,
+  output logic [31:0] port1_rdata
+);
+
+  logic port0_select_n;
+  logic port0_write_n;
+  logic port1_select_n;
+
+  assign port0_select_n = !port0_select;
+  assign port0_write_n = !port0_write;
+  assign port1_select_n = !port1_select;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
+    .clk0   (clk),
+    .csb0   (port0_select_n),
+    .web0   (port0_write_n),
+    .wmask0 (4'b1111),
+    .addr0  (port0_addr),
+    .din0   (port0_wdata),
+    .dout0  (port0_rdata),
+    .clk1   (clk),
+    .csb1   (port1_select_n),
+    .addr1  (port1_addr),
+    .dout1  (port1_rdata)
+  );
+
+endmodule
