@@ -334,7 +334,7 @@ Start and stop
 When enable is written from 0 to 1, the channel reads the current and the next word of each of its index streams.
 It starts at the first epoch tick after all of them have arrived.
 The first sample that it correlates is the first sample of that epoch, with the phases that registers 2, 4, 5, 7, 9, 11 and 13 give.
-All streams of a channel hold their first words within 200 cycles of the enable write when no table is being loaded, so a channel enabled at least 200 cycles before an epoch starts starts with that epoch.
+All streams of a channel hold their first words within 300 cycles of the enable write when no table is being loaded, so a channel enabled at least 300 cycles before an epoch starts starts with that epoch.
 
 When enable is written to 0, the channel stops correlating in the same cycle and discards its sums.
 A table read that is in flight completes, and a record that is ready or being sent is still sent.
