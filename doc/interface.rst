@@ -317,7 +317,7 @@ Registers 1 and 3 can be written at any time and take effect as given under code
      - BeiDou pilot secondary code
    * - 13
      - SECONDARY_START
-     - 11:0 Legendre index t, 26:16 bit index j (0 to 1,799)
+     - 11:0 Legendre index t, 26:16 bit index j (0 to 1,799), which the hardware does not read because t fixes it
      - Secondary Legendre index and bit of the first sample
 
 For a GPS code the start index is ``n`` if ``n < p - 1``, ``p - 1`` if ``n`` lies in the insertion, and ``n - 7`` after it.
@@ -338,7 +338,10 @@ All streams of a channel hold their first words within 300 cycles of the enable 
 
 When enable is written to 0, the channel stops correlating in the same cycle and discards its sums.
 A table read that is in flight completes, and a record that is ready or being sent is still sent.
-A channel that is enabled again starts afresh, as above.
+Registers 2, 4, 5 and 11 load the working carrier, code and overlay state directly, so after a channel has run they hold the state at which it stopped.
+Write them again before you enable the channel again.
+The channel then starts afresh, as above, and its lost and dropped counts start from 0.
+A CONTROL write to an enabled channel acts only on the enable bit; the system and the dump interval change only while the channel is disabled.
 
 Code and carrier
 ~~~~~~~~~~~~~~~~

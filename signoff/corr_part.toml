@@ -1,0 +1,48 @@
+# Correlator partition sign-off
+include = "signoff/corr_part.limits.toml"
+design = "designs/corr_part.json"
+
+[files]
+synth = "build/corr_part/results/sky130hd/corr_part/base/1_2_yosys.v"
+odb = "build/corr_part/results/sky130hd/corr_part/base/6_final.odb"
+gds = "build/corr_part/results/sky130hd/corr_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_part_shift.sdc"]
+
+# Partition budgets, first set
+[[timing.port]]
+name = ["snap_in_*"]
+modes = ["func"]
+input_ns = [-0.2, 6.2]
+
+[[timing.port]]
+name = ["snap_out_*"]
+modes = ["func"]
+output_ns = [-0.2, 6.2]
+
+[[timing.port]]
+name = ["rst_n", "sample_*", "epoch_tick", "cfg_*", "meas_credit", "tbl_*_rvalid", "tbl_*_rdata"]
+modes = ["func"]
+input_ns = [-0.2, 7.0]
+
+[[timing.port]]
+name = ["meas_valid", "meas_data", "tbl_*_req", "tbl_*_addr"]
+modes = ["func"]
+output_ns = [-0.2, 7.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

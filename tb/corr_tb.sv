@@ -1,0 +1,1150 @@
+// Perlis-CORR top-level testbench
+
+`timescale 1ns/1ps
+
+module corr_tb;
+  import corr_model_pkg::*;
+  import corr_tb_pkg::*;
+
+  localparam int CHANNELS = 16;
+  localparam bit [31:0] NOMINAL_RATE = 32'd53687091;
+  localparam bit [31:0] TOP_RATE = 32'h0400_0000;
+
+  // Design ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [1:0]   sample_i = '0;
+  logic [1:0]   sample_q = '0;
+  logic         cfg_valid = 1'b0;
+  logic         cfg_first = 1'b0;
+  logic [31:0]  cfg_data = '0;
+  logic         cfg_ready;
+  logic         meas_valid;
+  logic         meas_first;
+  logic [31:0]  meas_data;
+  logic         meas_ready = 1'b0;
+  logic         snap_in_valid = 1'b0;
+  logic [15:0]  snap_in_addr = '0;
+  logic [127:0] snap_in_data = '0;
+  logic         snap_out_valid;
+  logic [15:0]  snap_out_addr;
+  logic [127:0] snap_out_data;
+  logic         scan_en = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  corr_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sample_i       (sample_i),
+    .sample_q       (sample_q),
+    .cfg_valid      (cfg_valid),
+    .cfg_first      (cfg_first),
+    .cfg_data       (cfg_data),
+    .cfg_ready      (cfg_ready),
+    .meas_valid     (meas_valid),
+    .meas_first     (meas_first),
+    .meas_data      (meas_data),
+    .meas_ready     (meas_ready),
+    .snap_in_valid  (snap_in_valid),
+    .snap_in_addr   (snap_in_addr),
+    .snap_in_data   (snap_in_data),
+    .snap_out_valid (snap_out_valid),
+    .snap_out_addr  (snap_out_addr),
+    .snap_out_data  (snap_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run state
+  string test = "workload";
+  int seed = 1;
+  real period_ns = 12.218;
+  longint watchdog_cycles = 400000;
+  int errors = 0;
+  longint cycle = 0;
+
+  // Reset periods and sample numbering
+  int generation = 0;
+  longint sample = 0;
+  bit ready_seen = 1'b0;
+  bit released = 1'b0;
+  bit reset_applied = 1'b0;
+  int ready_low_cycles = 0;
+  int reset_count = 0;
+  longint reset_fall_cycle = 0;
+  longint reset_rise_cycle = 0;
+  bit reset_entry_pending = 1'b0;
+  bit reset_exit_pending = 1'b0;
+  epoch_map epochs;
+
+  // Stimulus sources and table contents
+  sample_source source;
+  table_image gps_table;
+  table_image bds_table;
+  table_image sec_table;
+  table_image gps_image;
+  table_image bds_image;
+  table_image sec_image;
+
+  // Configuration queue: bit 33 idle cycle, bit 32 header
+  bit [33:0] cfg_queue[$];
+  int cfg_idle_percent = 0;
+  bit router_open = 1'b0;
+  int router_target;
+  int router_channel;
+  int router_address;
+  int router_count;
+  int router_index;
+  bit router_epoch_write;
+  int epoch_period = RESET_EPOCH_PERIOD - 1;
+
+  // Shadow of the channel registers and the sessions that they started
+  channel_regs_t shadow[CHANNELS];
+  bit enabled[CHANNELS];
+  channel_session sessions[CHANNELS][$];
+
+  // Measurement sink
+  int meas_mode = 0;
+  int meas_ready_percent = 100;
+  bit hold_pending = 1'b0;
+  bit hold_first;
+  bit [31:0] hold_data;
+  int hold_reset_count;
+  bit packet_open = 1'b0;
+  bit [31:0] packet[$];
+  int packet_reset_count;
+  int packets_checked = 0;
+  int cut_packets = 0;
+
+  // Snapshot feedthrough
+  bit [144:0] snap_history[$];
+  longint snap_checked = 0;
+
+  // Report a miss and stop after many
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d sample %0d: %s", cycle, sample, message);
+    if (errors >= 40) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Clock from the period that the sign-off tool appends
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Count cycles and watch for a hang
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle >= watchdog_cycles) begin
+      $display("ERROR watchdog at cycle %0d", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Drive and observe every port away from the rising edge
+  always @(negedge clk) begin
+    track_reset();
+    drive_sample();
+    drive_cfg();
+    collect_meas();
+    drive_snapshot();
+  end
+
+  // ---------------------------------------------------------------
+  // Reset periods
+
+  task automatic track_reset();
+    if (!reset_applied) return;
+    if (reset_entry_pending && cfg_ready !== 1'b1) begin
+      $display("reset: cfg_ready low %0d cycles after rst_n fell", cycle - reset_fall_cycle);
+      reset_entry_pending = 1'b0;
+    end
+    if (reset_entry_pending && cycle - reset_fall_cycle > 6)
+      fail("cfg_ready still high 6 cycles after rst_n fell");
+    if (reset_exit_pending && cycle - reset_rise_cycle > 10)
+      fail("cfg_ready still low 10 cycles after rst_n rose");
+
+    if (cfg_ready === 1'b1) begin
+      if (!ready_seen) begin
+        generation++;
+        sample = 0;
+        epochs = new;
+        epoch_period = RESET_EPOCH_PERIOD - 1;
+        router_open = 1'b0;
+        released = 1'b1;
+        if (reset_exit_pending) begin
+          $display("reset: cfg_ready high %0d cycles after rst_n rose, period %0d starts",
+                   cycle - reset_rise_cycle, generation);
+          reset_exit_pending = 1'b0;
+        end
+        if (meas_valid !== 1'b0) fail("meas_valid not low in the first cycle after reset");
+      end else begin
+        sample++;
+      end
+      ready_seen = 1'b1;
+      ready_low_cycles = 0;
+    end else begin
+      if (ready_seen) end_generation();
+      ready_seen = 1'b0;
+      ready_low_cycles++;
+      if (released && ready_low_cycles > 2 && meas_valid !== 1'b0) fail("meas_valid high during reset");
+    end
+  endtask
+
+  // Close every span of the period that the reset ends
+  function automatic void end_generation();
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (sessions[c][k])
+        if (sessions[c][k].generation == generation && sessions[c][k].stop_sample < 0)
+          sessions[c][k].stop_sample = sample + 1;
+      enabled[c] = 1'b0;
+      foreach (shadow[c][r]) shadow[c][r] = '0;
+    end
+  endfunction
+
+  // Hold rst_n low across edges rising edges, from a point inside the cycle
+  task automatic apply_reset(int edges, real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    reset_count++;
+    reset_fall_cycle = cycle;
+    reset_entry_pending = ready_seen;
+    repeat (edges) @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b1;
+    reset_applied = 1'b1;
+    reset_rise_cycle = cycle;
+    reset_exit_pending = 1'b1;
+    $display("reset: rst_n low across %0d rising edges", edges);
+  endtask
+
+  task automatic wait_out_of_reset();
+    do @(posedge clk); while (!(ready_seen && cfg_ready === 1'b1));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Samples
+
+  task automatic drive_sample();
+    bit [3:0] code = source.at(sample);
+    sample_i = code[3:2];
+    sample_q = code[1:0];
+  endtask
+
+  // ---------------------------------------------------------------
+  // Configuration port and the bench's own copy of the router
+
+  task automatic drive_cfg();
+    bit [33:0] word;
+    bit idle = cfg_queue.size() == 0 || (cfg_idle_percent > 0 && $urandom_range(99) < cfg_idle_percent);
+    if (!idle && cfg_queue[0][33]) begin
+      void'(cfg_queue.pop_front());
+      idle = 1'b1;
+    end
+    if (idle) begin
+      cfg_valid = 1'b0;
+      cfg_first = 1'($urandom);
+      cfg_data = $urandom;
+      return;
+    end
+    word = cfg_queue[0];
+    cfg_valid = 1'b1;
+    cfg_first = word[32];
+    cfg_data = word[31:0];
+    if (cfg_ready === 1'b1) begin
+      void'(cfg_queue.pop_front());
+      accept_word(word[32], word[31:0]);
+    end
+  endtask
+
+  function automatic void accept_word(bit first, bit [31:0] data);
+    if (first && !router_open) begin
+      router_target = int'(data[31:28]);
+      router_channel = int'(data[27:25]);
+      router_address = int'(data[24:15]);
+      router_count = int'(data[9:0]);
+      router_index = 0;
+      router_epoch_write = 1'b0;
+      router_open = router_count > 0;
+      return;
+    end
+    if (!router_open) return;
+    register_write(router_target, router_channel, router_address + router_index, data);
+    router_index++;
+    if (router_index == router_count) begin
+      router_open = 1'b0;
+      if (router_epoch_write) epochs.restart(sample + 1, epoch_period + 1);
+    end
+  endfunction
+
+  function automatic void register_write(int target, int channel, int address, bit [31:0] data);
+    case (target)
+      0, 1, 2, 3: if (channel < 4 && address < CHANNEL_REGISTERS) channel_write(target * 4 + channel, address, data);
+      4: if (address < gps_image.words.size()) gps_image.words[address] = data;
+      5: if (address < bds_image.words.size()) bds_image.words[address] = data;
+      6: if (address < sec_image.words.size()) sec_image.words[address] = {24'd0, data[7:0]};
+      7: if (address == 0) begin
+        epoch_period = int'(data[19:0]);
+        router_epoch_write = 1'b1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void channel_write(int index, int address, bit [31:0] data);
+    channel_session s;
+    if (address == CONTROL) begin
+      if (!enabled[index] && data[0]) begin
+        s = new;
+        s.channel = index;
+        s.generation = generation;
+        s.regs = shadow[index];
+        s.regs[CONTROL] = data;
+        s.gps = gps_image.copy();
+        s.bds = bds_image.copy();
+        s.sec = sec_image.copy();
+        s.epochs = epochs;
+        s.source = source;
+        s.enable_sample = sample;
+        sessions[index].push_back(s);
+      end else if (enabled[index] && !data[0]) begin
+        sessions[index][$].stop_sample = sample;
+      end
+      enabled[index] = data[0];
+      shadow[index][CONTROL] = data;
+    end else if (address == CARRIER_FREQ || address == CODE_FREQ) begin
+      shadow[index][address] = data;
+      if (enabled[index]) begin
+        s = sessions[index][$];
+        s.write_samples.push_back(sample);
+        s.write_addresses.push_back(address);
+        s.write_values.push_back(data);
+        if (s.model != null) s.model.write_frequency(sample, address, data);
+      end
+    end else if (!enabled[index]) begin
+      shadow[index][address] = data;
+    end
+  endfunction
+
+  // Queue a packet
+  function automatic void send_packet(int target, int channel, int address, bit [31:0] data[$], int cut = -1);
+    int count = cut >= 0 ? cut : data.size();
+    cfg_queue.push_back({2'b01, 4'(target), 3'(channel), 10'(address), 5'd0, 10'(count)});
+    foreach (data[i]) cfg_queue.push_back({2'b00, data[i]});
+  endfunction
+
+  function automatic void send_idle(int cycles);
+    repeat (cycles) cfg_queue.push_back({2'b10, 32'd0});
+  endfunction
+
+  task automatic wait_cfg_done();
+    while (cfg_queue.size() > 0) @(posedge clk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  function automatic void send_table(int target, table_image image, int first, int last);
+    bit [31:0] data[$];
+    for (int i = first; i <= last; i++) data.push_back(image.words[i]);
+    send_packet(target, 0, first, data);
+  endfunction
+
+  // Load the three tables, the GPS table in two packets
+  function automatic void load_tables(table_image gps, table_image bds, table_image sec);
+    send_table(4, gps, 0, 159);
+    send_table(4, gps, 160, gps.words.size() - 1);
+    send_table(5, bds, 0, bds.words.size() - 1);
+    send_table(6, sec, 0, sec.words.size() - 1);
+  endfunction
+
+  function automatic void set_epoch_length(int samples);
+    send_packet(7, 0, 0, '{32'(samples - 1)});
+  endfunction
+
+  function automatic void configure_channel(int index, channel_setup_t setup);
+    channel_regs_t regs = channel_registers(setup);
+    bit [31:0] data[$];
+    for (int r = 1; r < CHANNEL_REGISTERS; r++) data.push_back(regs[r]);
+    send_packet(index / 4, index % 4, 1, data);
+  endfunction
+
+  function automatic void enable_channel(int index, channel_setup_t setup);
+    channel_regs_t regs = channel_registers(setup);
+    send_packet(index / 4, index % 4, CONTROL, '{regs[CONTROL]});
+  endfunction
+
+  function automatic void disable_channel(int index);
+    send_packet(index / 4, index % 4, CONTROL, '{32'(shadow_control(index) & ~32'd1)});
+  endfunction
+
+  function automatic bit [31:0] shadow_control(int index);
+    return shadow[index][CONTROL];
+  endfunction
+
+  function automatic void start_channel(int index, channel_setup_t setup);
+    configure_channel(index, setup);
+    enable_channel(index, setup);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Measurement port
+
+  task automatic collect_meas();
+    bit ready;
+    case (meas_mode)
+      0: ready = 1'b1;
+      1: ready = $urandom_range(99) < meas_ready_percent;
+      default: ready = 1'b0;
+    endcase
+    meas_ready = ready;
+
+    // Skip the hold check near a reset, because meas_valid falls when the reset reaches the merge
+    if (hold_pending && hold_reset_count == reset_count && rst_n && cycle - reset_fall_cycle > 8) begin
+      if (meas_valid !== 1'b1 || meas_first !== hold_first || meas_data !== hold_data)
+        fail("measurement word changed while meas_ready was low");
+    end
+    hold_pending = released && meas_valid === 1'b1 && !ready;
+    hold_first = meas_first;
+    hold_data = meas_data;
+    hold_reset_count = reset_count;
+
+    if (released && meas_valid === 1'b1 && ready) take_word(meas_first, meas_data);
+  endtask
+
+  function automatic void take_word(bit first, bit [31:0] data);
+    if (first) begin
+      if (packet_open) begin
+        if (packet_reset_count == reset_count) fail($sformatf("packet cut without a reset, header %08h", packet[0]));
+        else begin
+          cut_packets++;
+          $display("meas: packet %08h cut by reset after %0d words, dropped", packet[0], packet.size());
+        end
+      end
+      packet.delete();
+      packet.push_back(data);
+      packet_open = 1'b1;
+      packet_reset_count = reset_count;
+    end else if (!packet_open) begin
+      fail($sformatf("measurement word %08h outside a packet", data));
+      return;
+    end else begin
+      packet.push_back(data);
+    end
+    if (packet.size() == int'(packet[0][19:16]) + 1) begin
+      packet_open = 1'b0;
+      check_packet(packet);
+    end
+  endfunction
+
+  // Find the full epoch number from its 12 bits
+  function automatic int full_epoch(int low);
+    int current = epochs.epoch_number(sample);
+    return current - ((current - low) & 4095);
+  endfunction
+
+  function automatic void check_packet(bit [31:0] words[$]);
+    bit [31:0] header = words[0];
+    int kind = int'(header[31:28]);
+    int partition = int'(header[27:26]);
+    int channel = int'(header[25:23]);
+    int length = int'(header[19:16]);
+    int lost = int'(header[15:8]);
+    int index = partition * 4 + channel;
+    int epoch;
+    longint time_sample;
+    channel_session s;
+    record_t expected;
+    int skipped;
+    longint limit;
+    bit [31:0] expected_header;
+    string name;
+
+    packets_checked++;
+    if (!((kind == 1 && length == 10) || (kind == 2 && length == 3)) || channel >= 4) begin
+      fail($sformatf("bad header %08h", header));
+      return;
+    end
+    name = $sformatf("%s packet of channel %0d", kind == 1 ? "dump" : "phase", index);
+
+    // Place the record in time
+    if (kind == 2) begin
+      epoch = full_epoch(int'(words[1][31:20]));
+      time_sample = epochs.start_of(epoch);
+    end else begin
+      epoch = full_epoch(int'(words[2][31:20]));
+      time_sample = epochs.start_of(epoch) + longint'(words[2][19:0]);
+    end
+    foreach (sessions[index][k])
+      if (sessions[index][k].generation == generation && sessions[index][k].holds(time_sample))
+        s = sessions[index][k];
+    if (s == null) begin
+      fail($sformatf("%s at sample %0d (header %08h) while the channel was not enabled", name, time_sample, header));
+      return;
+    end
+
+    // Take the start epoch from the first phase packet
+    if (s.model == null) begin
+      longint first_tick = epochs.next_start(s.enable_sample + 1);
+      if (kind != 2) begin
+        fail($sformatf("%s before the channel's first phase packet", name));
+        return;
+      end
+      if (time_sample != first_tick) begin
+        if (first_tick - s.enable_sample >= 200)
+          fail($sformatf("channel %0d started at epoch %0d, expected %0d (enabled %0d samples before)",
+                         index, epoch, epochs.epoch_number(first_tick), first_tick - s.enable_sample));
+        else if (time_sample != epochs.next_start(first_tick + 1))
+          fail($sformatf("channel %0d started at epoch %0d, two or more epochs late", index, epoch));
+      end
+      if (lost != 0) fail($sformatf("%s: first phase packet reports %0d dropped", name, lost));
+      s.start(time_sample);
+      $display("channel %0d: started at epoch %0d, sample %0d, %0d samples after enable",
+               index, epoch, time_sample, time_sample - s.enable_sample);
+    end
+
+    // Bring the model up to this cycle and skip the records that the design dropped
+    limit = sample + 1;
+    if (s.stop_sample >= 0 && s.stop_sample < limit) limit = s.stop_sample;
+    s.model.advance_to(limit);
+    skipped = 0;
+    if (kind == 1) begin
+      while (s.model.dumps.size() > 0 && s.model.dumps[0].sample < time_sample) begin
+        void'(s.model.dumps.pop_front());
+        skipped++;
+      end
+      if (s.model.dumps.size() > 0) expected = s.model.dumps.pop_front();
+    end else begin
+      while (s.model.phases.size() > 0 && s.model.phases[0].sample < time_sample) begin
+        void'(s.model.phases.pop_front());
+        skipped++;
+      end
+      if (s.model.phases.size() > 0) expected = s.model.phases.pop_front();
+    end
+    if (expected == null || expected.sample != time_sample) begin
+      fail($sformatf("%s for sample %0d matches no record of the model", name, time_sample));
+      return;
+    end
+    if (skipped != lost && !(lost == 255 && skipped >= 255))
+      fail($sformatf("%s reports %0d %s, the model has %0d missing", name, lost,
+                     kind == 1 ? "lost" : "dropped", skipped));
+
+    // Compare every word
+    expected_header = {4'(kind), 2'(partition), 3'(channel), 1'b0, 2'b00, 4'(length), 8'(lost), expected.overflow};
+    if (header[22]) fail($sformatf("%s has its late flag set", name));
+    if (header != expected_header)
+      fail($sformatf("%s header %08h, expected %08h", name, header, expected_header));
+    for (int i = 1; i < words.size(); i++)
+      if (words[i] != expected.words[i - 1])
+        fail($sformatf("%s word %0d is %08h, expected %08h", name, i, words[i], expected.words[i - 1]));
+
+    if (kind == 1) begin
+      s.dumps_seen++;
+      s.lost_total += lost;
+      s.overflow_seen |= header[7:0];
+      s.dump_ends.push_back(time_sample);
+      s.dump_counts.push_back(int'(words[1][23:0]));
+    end else begin
+      s.phases_seen++;
+      s.dropped_total += lost;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Snapshot feedthrough
+
+  task automatic drive_snapshot();
+    bit [144:0] beat;
+    if (snap_history.size() >= 4) begin
+      bit [144:0] expected = snap_history[snap_history.size() - 4];
+      if ({snap_out_valid, snap_out_addr, snap_out_data} !== expected)
+        fail($sformatf("snapshot beat %0h at the east port, expected %0h",
+                       {snap_out_valid, snap_out_addr, snap_out_data[31:0]}, {expected[144:128], expected[31:0]}));
+      snap_checked++;
+    end
+    beat = {1'($urandom), 16'($urandom), $urandom, $urandom, $urandom, $urandom};
+    {snap_in_valid, snap_in_addr, snap_in_data} = beat;
+    snap_history.push_back(beat);
+    if (snap_history.size() > 8) void'(snap_history.pop_front());
+  endtask
+
+  // ---------------------------------------------------------------
+  // Channel setups
+
+  function automatic channel_setup_t random_setup(bit beidou, bit [31:0] rate);
+    channel_setup_t s;
+    int length = beidou ? BDS_LENGTH : GPS_LENGTH;
+    s.beidou = beidou;
+    s.dump = 1;
+    s.carrier_freq = $urandom;
+    s.carrier_phase = $urandom;
+    s.code_freq = rate;
+    s.code_phase = $urandom;
+    s.chip_start = $urandom_range(CODE_CHIPS - 1);
+    s.pilot_w = $urandom_range(1, length - 1);
+    s.pilot_p = $urandom_range(1, beidou ? BDS_LENGTH : GPS_LENGTH);
+    s.data_w = $urandom_range(1, length - 1);
+    s.data_p = $urandom_range(1, beidou ? BDS_LENGTH : GPS_LENGTH);
+    s.overlay_taps = 11'($urandom);
+    s.overlay_init = 11'($urandom);
+    s.overlay_state = 11'($urandom);
+    s.period = $urandom_range(SEC_BITS - 1);
+    s.secondary_w = $urandom_range(1, SEC_LENGTH - 1);
+    s.secondary_p = $urandom_range(1, SEC_LENGTH);
+    return s;
+  endfunction
+
+  // PRN 1 parameters from IS-GPS-800 (table of L1C code phase assignments) and from the
+  // BeiDou Open Service Signal B1C interface control document (tables of primary and
+  // secondary code parameters)
+  function automatic channel_setup_t prn1_setup(bit beidou, bit [31:0] rate);
+    channel_setup_t s = random_setup(beidou, rate);
+    if (beidou) begin
+      s.pilot_w = 7575;
+      s.pilot_p = 796;
+      s.data_w = 2678;
+      s.data_p = 699;
+      s.secondary_w = 269;
+      s.secondary_p = 1889;
+    end else begin
+      s.pilot_w = 5111;
+      s.pilot_p = 412;
+      s.data_w = 5097;
+      s.data_p = 181;
+    end
+    return s;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Waits and run-end checks
+
+  // Skip most of a long wait in one delay, then step by cycles
+  task automatic wait_sample(longint target);
+    if (target - sample > 8) #(real'(target - sample - 4) * period_ns);
+    while (sample < target) @(posedge clk);
+  endtask
+
+  task automatic wait_poll();
+    #(16.0 * period_ns);
+    @(posedge clk);
+  endtask
+
+  // Wait for a point just after an epoch tick, so that the next tick is a whole epoch away
+  task automatic wait_epoch_start(int offset);
+    do @(posedge clk); while (epochs.epoch_offset(sample) != offset);
+  endtask
+
+  function automatic channel_session current_session(int index);
+    if (sessions[index].size() == 0) return null;
+    return sessions[index][$];
+  endfunction
+
+  task automatic wait_started(bit [CHANNELS-1:0] mask);
+    bit done;
+    do begin
+      wait_poll();
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c] && (current_session(c) == null || current_session(c).model == null)) done = 1'b0;
+    end while (!done);
+  endtask
+
+  task automatic wait_dumps(bit [CHANNELS-1:0] mask, int count);
+    bit done;
+    $display("run: waiting for %0d dumps on channels %04h", count, mask);
+    do begin
+      wait_poll();
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c] && (current_session(c) == null || current_session(c).dumps_seen < count)) done = 1'b0;
+    end while (!done);
+  endtask
+
+  // Every record older than drain samples must have been sent or counted as lost
+  function automatic void check_drained(longint drain);
+    for (int c = 0; c < CHANNELS; c++)
+      foreach (sessions[c][k]) begin
+        channel_session s = sessions[c][k];
+        longint limit = sample + 1;
+        if (s.generation != generation) continue;
+        if (s.stop_sample >= 0 && s.stop_sample < limit) limit = s.stop_sample;
+        if (s.model == null) begin
+          if (s.stop_sample < 0 && sample - s.enable_sample > 2 * (epoch_period + 1) + 1000)
+            fail($sformatf("channel %0d was enabled at sample %0d and never started", c, s.enable_sample));
+          continue;
+        end
+        s.model.advance_to(limit);
+        if (s.model.dumps.size() > 0 && s.model.dumps[0].sample < limit - drain)
+          fail($sformatf("channel %0d: dump of sample %0d never arrived", c, s.model.dumps[0].sample));
+        if (s.model.phases.size() > 0 && s.model.phases[0].sample < limit - drain)
+          fail($sformatf("channel %0d: phase record of sample %0d never arrived", c, s.model.phases[0].sample));
+      end
+  endfunction
+
+  function automatic void report_channels();
+    for (int c = 0; c < CHANNELS; c++) begin
+      int dumps = 0;
+      int phases = 0;
+      int lost = 0;
+      int dropped = 0;
+      foreach (sessions[c][k]) begin
+        dumps += sessions[c][k].dumps_seen;
+        phases += sessions[c][k].phases_seen;
+        lost += sessions[c][k].lost_total;
+        dropped += sessions[c][k].dropped_total;
+      end
+      if (sessions[c].size() > 0)
+        $display("channel %0d: %0d spans, %0d dumps, %0d phase packets, %0d lost, %0d dropped",
+                 c, sessions[c].size(), dumps, phases, lost, dropped);
+    end
+  endfunction
+
+  function automatic void finish_run();
+    report_channels();
+    $display("run: %0d packets checked, %0d cut by reset, %0d snapshot beats checked", packets_checked, cut_packets, snap_checked);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // First reset, then the tables and a short epoch
+  task automatic bring_up(int epoch_samples);
+    apply_reset(4, 0.3);
+    cfg_queue.delete();
+    wait_out_of_reset();
+    meas_mode = 0;
+    set_epoch_length(epoch_samples);
+    load_tables(gps_image, bds_image, sec_image);
+    wait_cfg_done();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Runs
+
+  task automatic run_codes();
+    int failures = check_codes(gps_table, bds_table, sec_table);
+    if (failures != 0) fail($sformatf("%0d code checks failed", failures));
+    bring_up(4000);
+  endtask
+
+  // All 16 channels at the nominal code rate, with aligned dumps for the throughput figure
+  task automatic run_workload();
+    channel_setup_t setups[CHANNELS];
+    bit [31:0] code_phase = $urandom;
+    longint window_start = 0;
+    longint window_end = -1;
+    longint counted = 0;
+    watchdog_cycles = 220000;
+    bring_up(8184);
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit beidou = c % 2;
+      setups[c] = c < 2 ? prn1_setup(beidou, NOMINAL_RATE) : random_setup(beidou, NOMINAL_RATE);
+      setups[c].code_phase = code_phase;
+      start_channel(c, setups[c]);
+    end
+    wait_cfg_done();
+    wait_started('1);
+    wait_dumps('1, 2);
+
+    // Sum the design's own sample counts over whole intervals
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_session s = current_session(c);
+      if (s.first_sample() > window_start) window_start = s.first_sample();
+      if (window_end < 0 || s.dump_ends[1] < window_end) window_end = s.dump_ends[1];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_session s = current_session(c);
+      foreach (s.dump_ends[i])
+        if (s.dump_ends[i] <= window_end && s.dump_ends[i] - s.dump_counts[i] + 1 >= window_start)
+          counted += s.dump_counts[i];
+    end
+    $display("run: window of samples %0d to %0d, %0d channel samples", window_start, window_end, counted);
+    $display("FIGURE channel_samples_per_cycle %0.4f", real'(counted) / (16.0 * real'(window_end - window_start + 1)));
+    repeat (500) @(posedge clk);
+    check_drained(400);
+  endtask
+
+  // Corrupted words first, then a reload of them while every channel that reads them is disabled
+  task automatic run_tables();
+    bit [CHANNELS-1:0] first_mask = 16'h3333;
+    bit [CHANNELS-1:0] second_mask = 16'hCCCC;
+    channel_setup_t setups[CHANNELS];
+    int sec_bytes[$];
+    watchdog_cycles = 180000;
+    for (int i = 100; i < 132; i++) gps_image.words[i] = ~gps_table.words[i];
+    for (int i = 200; i < 232; i++) bds_image.words[i] = ~bds_table.words[i];
+
+    // Start every stream inside the corrupted words, GPS on even and BeiDou on odd channels
+    for (int c = 0; c < CHANNELS; c++) begin
+      int twin = c & 4'b1101;
+      if (c != twin) setups[c] = setups[twin];
+      else if (c % 2 == 0) begin
+        setups[c] = random_setup(1'b0, TOP_RATE);
+        setups[c].chip_start = 3300 + 40 * c;
+        setups[c].pilot_p = 8000;
+        setups[c].data_p = 9000;
+        setups[c].pilot_w = 10223 - 64 * c - 200;
+      end else begin
+        setups[c] = random_setup(1'b1, TOP_RATE);
+        setups[c].pilot_p = 500 + 10 * c;
+        setups[c].chip_start = 6500 - setups[c].pilot_p + 1 + 30 * c;
+        setups[c].data_p = setups[c].pilot_p;
+        setups[c].data_w = 10243 - 300 - 20 * c;
+        sec_bytes.push_back(secondary_start_index(setups[c].period, setups[c].secondary_p) / 8);
+      end
+    end
+    foreach (sec_bytes[i]) sec_image.words[sec_bytes[i]] = ~sec_table.words[sec_bytes[i]] & 32'hFF;
+
+    bring_up(4000);
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) if (first_mask[c]) start_channel(c, setups[c]);
+    wait_cfg_done();
+    wait_dumps(first_mask, 1);
+
+    // Reload the corrupted words, with packets that must not reach a table in between
+    for (int c = 0; c < CHANNELS; c++) if (first_mask[c]) disable_channel(c);
+    wait_cfg_done();
+    repeat (100) @(posedge clk);
+    send_packet(12, 0, 100, '{32'hDEAD_BEEF, 32'h0BAD_F00D, 32'h1234_5678});
+    send_table(4, gps_table, 100, 131);
+    send_packet(4, 0, 318, '{gps_table.words[318], gps_table.words[319], 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    send_packet(13, 0, 200, '{32'hDEAD_BEEF, 32'h0BAD_F00D, 32'h1234_5678});
+    send_table(5, bds_table, 200, 231);
+    foreach (sec_bytes[i]) send_table(6, sec_table, sec_bytes[i], sec_bytes[i]);
+    send_packet(14, 0, sec_bytes[0], '{32'hFF, 32'hFF});
+    wait_cfg_done();
+
+    // Run the same setups on channels that were never enabled
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) if (second_mask[c]) start_channel(c, setups[c]);
+    wait_cfg_done();
+    wait_dumps(second_mask, 1);
+    repeat (500) @(posedge clk);
+    check_drained(400);
+  endtask
+
+  // Reset in mid-traffic, with both packet ports and the snapshot bus busy
+  task automatic run_reset();
+    channel_setup_t setups[CHANNELS];
+    bit [CHANNELS-1:0] mask = 16'h0F0F;
+    watchdog_cycles = 160000;
+    bring_up(1500);
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+      setups[c] = random_setup(c % 2, TOP_RATE);
+      start_channel(c, setups[c]);
+    end
+    wait_cfg_done();
+    wait_started(mask);
+    meas_mode = 1;
+    meas_ready_percent = 50;
+    repeat (3000) @(posedge clk);
+
+    // Reload the GPS table unchanged, and cut it and a measurement packet with the reset
+    repeat (6) send_table(4, gps_table, 0, gps_table.words.size() - 1);
+    while (!(packet_open && packet.size() >= 1 && int'(packet[0][19:16]) + 1 - packet.size() >= 2 && router_open &&
+             router_index > 10)) @(posedge clk);
+    meas_mode = 2;
+    $display("run: reset with a measurement packet at word %0d of %0d and a table packet at word %0d",
+             packet.size(), int'(packet[0][19:16]) + 1, router_index);
+    fork
+      apply_reset(6, 0.4);
+    join_none
+    @(negedge rst_n);
+    repeat (3) @(posedge clk);
+    cfg_queue.delete();
+    set_epoch_length(1200);
+    wait_out_of_reset();
+    meas_mode = 1;
+    meas_ready_percent = 80;
+    wait_cfg_done();
+
+    // Restart the channels on the tables that the reset kept
+    send_table(4, gps_table, 0, gps_table.words.size() - 1);
+    wait_cfg_done();
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) start_channel(c, setups[c]);
+    wait_cfg_done();
+    wait_dumps(mask, 1);
+    meas_mode = 0;
+    repeat (500) @(posedge clk);
+    check_drained(400);
+    if (cut_packets == 0) fail("no measurement packet was cut by the reset");
+  endtask
+
+  // Resets of minimum length at random points, the last one before a checked workload
+  task automatic run_reset_min();
+    channel_setup_t setups[CHANNELS];
+    watchdog_cycles = 220000;
+    apply_reset(2, 0.5);
+    wait_out_of_reset();
+    set_epoch_length(1000 + $urandom_range(2000));
+    load_tables(gps_image, bds_image, sec_image);
+
+    // Cut the first table load
+    repeat ($urandom_range(50, 900)) @(posedge clk);
+    cfg_queue.delete();
+    apply_reset(2, real'($urandom_range(5, 95)) / 100.0);
+
+    for (int round = 0; round < 3; round++) begin
+      bit [CHANNELS-1:0] mask = 16'($urandom) | 16'h0101;
+      wait_out_of_reset();
+      set_epoch_length(1000 + $urandom_range(2000));
+      load_tables(gps_image, bds_image, sec_image);
+      wait_cfg_done();
+      for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+        setups[c] = random_setup(1'($urandom), TOP_RATE);
+        start_channel(c, setups[c]);
+      end
+      meas_mode = 1;
+      meas_ready_percent = $urandom_range(30, 100);
+      repeat ($urandom_range(100, 12000)) @(posedge clk);
+      cfg_queue.delete();
+      apply_reset(2, real'($urandom_range(5, 95)) / 100.0);
+    end
+
+    wait_out_of_reset();
+    meas_mode = 0;
+    set_epoch_length(1000 + $urandom_range(2000));
+    wait_cfg_done();
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      setups[c] = random_setup(1'($urandom), TOP_RATE);
+      start_channel(c, setups[c]);
+    end
+    wait_cfg_done();
+    wait_dumps('1, 1);
+    repeat (500) @(posedge clk);
+    check_drained(400);
+  endtask
+
+  // meas_ready low across two dumps and many epoch ticks, with register writes on running channels
+  task automatic run_backpressure();
+    bit [CHANNELS-1:0] mask = 16'hF30F;
+    channel_setup_t setups[CHANNELS];
+    bit [31:0] data[$];
+    longint first;
+    int lost = 0;
+    int dropped = 0;
+    watchdog_cycles = 240000;
+    bring_up(200);
+
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+      setups[c] = random_setup(c % 2, TOP_RATE);
+      configure_channel(c, setups[c]);
+    end
+    wait_cfg_done();
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) enable_channel(c, setups[c]);
+    wait_cfg_done();
+    wait_started(mask);
+    first = current_session(0).first_sample();
+
+    // Change the frequencies mid-interval and try the locked registers
+    wait_sample(first + 30000);
+    for (int c = 12; c < 16; c++) begin
+      send_packet(3, c % 4, CARRIER_FREQ, '{$urandom});
+      send_packet(3, c % 4, CODE_FREQ, '{TOP_RATE - 32'($urandom_range(1, 400000))});
+    end
+    for (int r = 2; r < CHANNEL_REGISTERS; r++) data.push_back(r == CODE_FREQ ? TOP_RATE : $urandom);
+    for (int c = 8; c < 10; c++) send_packet(2, c % 4, CARRIER_PHASE, data);
+
+    // End an epoch early
+    wait_sample(first + 41111);
+    set_epoch_length(230);
+
+    // Hold the sink off across two dumps
+    wait_sample(first + 60000);
+    meas_mode = 2;
+    $display("run: meas_ready low from sample %0d", sample);
+    wait_sample(first + 2 * 65472 + 4000);
+    meas_mode = 0;
+    $display("run: meas_ready high from sample %0d", sample);
+    wait_dumps(mask, 2);
+    repeat (2000) @(posedge clk);
+    check_drained(1500);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+      lost += current_session(c).lost_total;
+      dropped += current_session(c).dropped_total;
+    end
+    $display("run: %0d dumps lost and %0d phase records dropped in all", lost, dropped);
+    if (current_session(0).lost_total == 0) fail("channel 0 reported no lost dump");
+    if (current_session(0).dropped_total < 255) fail("channel 0 reported fewer than 255 dropped phase records");
+  endtask
+
+  // Writes that must change nothing, and a header inside a packet taken as data
+  task automatic run_config();
+    bit [CHANNELS-1:0] mask = 16'h0F0F;
+    channel_setup_t setups[CHANNELS];
+    watchdog_cycles = 30000;
+    bring_up(2000);
+    send_packet(9, 0, CONTROL, '{32'h13});
+    send_packet(2, 6, CONTROL, '{32'h13});
+    send_packet(2, 3, 14, '{32'h13, 32'h13, 32'h13, 32'h13, 32'h13, 32'h13, 32'h13});
+    send_packet(7, 0, 1, '{32'd99, 32'd99, 32'd99});
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+      setups[c] = random_setup(c % 2, TOP_RATE);
+      configure_channel(c, setups[c]);
+    end
+    // Take the next header as the short packet's last word, and drop the word after it
+    send_packet(0, 1, CARRIER_FREQ, '{setups[1].carrier_freq}, 2);
+    send_packet(2, 1, CARRIER_FREQ, '{32'h0BAD_0001}, 3);
+    wait_cfg_done();
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) enable_channel(c, setups[c]);
+    wait_cfg_done();
+    repeat (5 * 2000 + 1000) @(posedge clk);
+    check_drained(400);
+  endtask
+
+  // Samples that follow the subcarrier, so the prompt sums saturate within one long interval
+  task automatic run_saturation();
+    bit [31:0] rate = 32'd46684427;
+    bit [CHANNELS-1:0] mask = 16'h0007;
+    channel_setup_t setups[CHANNELS];
+    longint start;
+    watchdog_cycles = 1000000;
+    bring_up(2000);
+    wait_epoch_start(20);
+    start = epochs.next_start(sample + 1);
+    for (int c = 0; c < 3; c++) begin
+      setups[c] = random_setup(c == 2 ? 1'b0 : 1'b1, rate);
+      setups[c].dump = 10;
+      setups[c].carrier_freq = 0;
+      setups[c].carrier_phase = c == 1 ? 32'h8000_0000 : 32'h0;
+      setups[c].code_phase = 32'h0;
+      setups[c].chip_start = 100;
+      setups[c].pilot_w = 0;
+      setups[c].data_w = 0;
+      setups[c].secondary_w = 0;
+      setups[c].overlay_taps = 0;
+      setups[c].overlay_init = 0;
+      setups[c].overlay_state = 0;
+      start_channel(c, setups[c]);
+    end
+    source.follow_start = start;
+    source.follow_phase = 0;
+    source.follow_step = rate;
+    source.follow = 1'b1;
+    wait_cfg_done();
+    wait_started(mask);
+    wait_dumps(mask, 1);
+    repeat (500) @(posedge clk);
+    check_drained(400);
+    for (int c = 0; c < 3; c++)
+      if (current_session(c).overflow_seen != 8'h44)
+        fail($sformatf("channel %0d overflow flags %02h, expected 44", c, current_session(c).overflow_seen));
+  endtask
+
+  // BeiDou streams that wrap or restart at the code period end, all at the highest code rate
+  // and crossing together. Pilots take p in 1 to 11 and (p + w) mod N in 1 to 11, so their
+  // next word is word 0. Data codes take p = 12 or 10,243, so they leave the one-chip use of
+  // word 320 at that sample or the next.
+  task automatic run_beidou_wrap();
+    int pilot_p[16] = '{1, 2, 5, 11, 1, 3, 7, 10, 8, 9, 4, 6, 11, 2, 3, 5};
+    int pilot_end[16] = '{11, 1, 5, 3, 7, 2, 9, 1, 7, 4, 10, 6, 8, 3, 11, 2};
+    int secondary_p[16] = '{1808, 1802, 1, 2, 1809, 1807, 3607, 3606, 900, 1800, 1810, 5, 1808, 1803, 17, 2000};
+    channel_setup_t setups[CHANNELS];
+    bit [31:0] code_phase = $urandom;
+    watchdog_cycles = 100000;
+    bring_up(4000);
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      setups[c] = random_setup(1'b1, TOP_RATE);
+      setups[c].code_phase = code_phase;
+      setups[c].chip_start = CODE_CHIPS - 80;
+      setups[c].pilot_p = pilot_p[c];
+      setups[c].pilot_w = wrap(pilot_end[c] - pilot_p[c], BDS_LENGTH);
+      if (setups[c].pilot_w == 0) setups[c].pilot_w = BDS_LENGTH - 1;
+      setups[c].data_p = c % 2 ? 12 : BDS_LENGTH;
+      setups[c].data_w = c % 2 ? BDS_LENGTH - 12 : 21 + 32 * c;
+      setups[c].period = SEC_BITS - 1;
+      setups[c].secondary_p = secondary_p[c];
+      setups[c].secondary_w = c % 3 == 0 ? SEC_LENGTH - 1 : $urandom_range(1, SEC_LENGTH - 1);
+      start_channel(c, setups[c]);
+    end
+    wait_cfg_done();
+    wait_dumps('1, 1);
+    repeat (500) @(posedge clk);
+    check_drained(400);
+  endtask
+
+  // Channels disabled while their first reads are in flight, and once while running
+  task automatic run_disable();
+    channel_setup_t setups[CHANNELS];
+    longint first;
+    watchdog_cycles = 130000;
+    bring_up(4000);
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      setups[c] = random_setup(c % 2, TOP_RATE);
+      configure_channel(c, setups[c]);
+      enable_channel(c, setups[c]);
+      send_idle(c);
+      disable_channel(c);
+    end
+    wait_cfg_done();
+    repeat (400) @(posedge clk);
+    wait_epoch_start(20);
+    for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
+    wait_cfg_done();
+    wait_started('1);
+
+    // Stop four running channels between epoch ticks, rewrite their phases and start them again
+    first = current_session(0).first_sample();
+    wait_sample(first + 21500);
+    for (int c = 0; c < 4; c++) begin
+      disable_channel(c);
+      send_idle(3 * c);
+    end
+    send_idle(40);
+    for (int c = 0; c < 4; c++) start_channel(c, setups[c]);
+    wait_cfg_done();
+    wait_dumps('1, 1);
+    repeat (500) @(posedge clk);
+    check_drained(400);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    $display("run: test %s, seed %0d", test, seed);
+    void'($urandom(seed));
+    source = new(seed);
+    epochs = new;
+    gps_table = legendre_table(GPS_LENGTH, 32);
+    bds_table = legendre_table(BDS_LENGTH, 32);
+    sec_table = legendre_table(SEC_LENGTH, 8);
+    gps_image = gps_table.copy();
+    bds_image = bds_table.copy();
+    sec_image = sec_table.copy();
+
+    case (test)
+      "codes": run_codes();
+      "workload": run_workload();
+      "tables": run_tables();
+      "reset": run_reset();
+      "reset_min": run_reset_min();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "saturation": run_saturation();
+      "beidou_wrap": run_beidou_wrap();
+      "disable": run_disable();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
