@@ -1,0 +1,131 @@
+# Perlis-CORR build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# Partition flow
+PART_CONFIG := $(ROOT)/flow/corr_part/config.mk
+PART_WORK := $(ROOT)/build/corr_part
+PART_VARIANT ?= base
+PART_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/$(PART_VARIANT)
+PART_LOGS := $(PART_WORK)/logs/sky130hd/corr_part/$(PART_VARIANT)
+PART_ARGS ?=
+ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) $(PART_ARGS)
+
+.PHONY: part-synth part-floorplan part-global-place part-place part-cts part-route part-final part-abstract part-all
+.PHONY: part-timing part-image ci-flow check-floorplan check-floorplan-cases
+
+all: part-all
+
+part-all: part-abstract
+
+# Each stage starts from the saved database of the stage before it and
+# builds that stage first only when its database is missing.
+part-synth:
+	$(ORFS_PART) synth
+
+$(PART_RESULTS)/1_synth.odb:
+	$(MAKE) part-synth
+
+part-floorplan: | $(PART_RESULTS)/1_synth.odb
+	$(ORFS_PART) do-floorplan
+
+$(PART_RESULTS)/2_floorplan.odb:
+	$(MAKE) part-floorplan
+
+part-place: | $(PART_RESULTS)/2_floorplan.odb
+	$(ORFS_PART) do-place
+
+part-global-place: | $(PART_RESULTS)/2_floorplan.odb
+	$(ORFS_PART) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PART_RESULTS)/3_place.odb:
+	$(MAKE) part-place
+
+part-cts: | $(PART_RESULTS)/3_place.odb
+	$(ORFS_PART) do-cts
+
+$(PART_RESULTS)/4_cts.odb:
+	$(MAKE) part-cts
+
+part-route: | $(PART_RESULTS)/4_cts.odb
+	$(ORFS_PART) do-route
+
+$(PART_RESULTS)/5_route.odb:
+	$(MAKE) part-route
+
+part-final: | $(PART_RESULTS)/5_route.odb
+	$(ORFS_PART) do-finish
+
+$(PART_RESULTS)/6_final.odb:
+	$(MAKE) part-final
+
+# Write one timing view per session, so that each view has its own corner.
+part-abstract: | $(PART_RESULTS)/6_final.odb
+	$(ORFS_PART) do-generate_abstract CORNERS=slow
+	$(ORFS_PART) do-generate_abstract CORNERS=fast
+
+# Placed timing at the slow corner
+part-timing: | $(PART_RESULTS)/3_place.odb
+	TIMING_ODB=$(PART_RESULTS)/3_place.odb TIMING_SDC=$(ROOT)/constraints/corr_part_func.sdc \
+		PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -exit -threads 6 $(ROOT)/flow/scripts/part_timing.tcl 2>&1 | tee $(PART_LOGS)/part_timing.log
+
+# Placed layout picture
+part-image: | $(PART_RESULTS)/3_place.odb
+	IMAGE_ODB=$(PART_RESULTS)/3_place.odb IMAGE_BOXES=$(PART_WORK)/corr_part_placed.boxes \
+		openroad -no_splash -exit $(ROOT)/flow/scripts/part_image.tcl > $(PART_LOGS)/part_image.log 2>&1
+	IMAGE_BOXES=$(PART_WORK)/corr_part_placed.boxes IMAGE_PNG=$(PART_WORK)/corr_part_placed.png \
+		klayout -zz -r $(ROOT)/flow/scripts/part_image.py
+
+# Floorplan and scan rules
+CHECK_PLACED ?= 3_place.odb
+CHECK_TOP_ODB ?=
+CHECK_FLOORPLAN = CHECK_RESULTS=$(PART_RESULTS) CHECK_SETTINGS=$(PART_CONFIG) CHECK_TOP_ODB=$(CHECK_TOP_ODB) \
+	openroad -no_splash -exit -threads 6 $(ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan: | $(PART_RESULTS)/3_place.odb
+	mkdir -p $(PART_LOGS)
+	CHECK_PLACED=$(CHECK_PLACED) $(CHECK_FLOORPLAN) 2>&1 | tee $(PART_LOGS)/check_floorplan.log
+
+# Each case must make the rule script fail
+check-floorplan-cases: | $(PART_RESULTS)/3_place.odb
+	@for edit in $(ROOT)/tests/cases/*.tcl; do \
+		echo "Case $$(basename $$edit): expect a failure"; \
+		if CHECK_PLACED=$(CHECK_PLACED) CHECK_EDIT=$$edit $(CHECK_FLOORPLAN) > $(PART_LOGS)/case_$$(basename $$edit .tcl).log 2>&1; then \
+			echo "  not caught"; exit 1; fi; \
+		grep '^FAIL' $(PART_LOGS)/case_$$(basename $$edit .tcl).log | sed 's/^/  /'; \
+	done
+	@for settings in $(ROOT)/tests/cases/*.mk; do \
+		echo "Case $$(basename $$settings): expect a failure"; \
+		if CHECK_PLACED=$(CHECK_PLACED) CHECK_RESULTS=$(PART_RESULTS) CHECK_SETTINGS=$$settings \
+			openroad -no_splash -exit -threads 6 $(ROOT)/scripts/check_floorplan.tcl > $(PART_LOGS)/case_$$(basename $$settings .mk).log 2>&1; then \
+			echo "  not caught"; exit 1; fi; \
+		grep '^FAIL' $(PART_LOGS)/case_$$(basename $$settings .mk).log | sed 's/^/  /'; \
+	done
+
+# CI flow through global placement
+CI_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/ci
+CI_LOGS := $(PART_WORK)/logs/sky130hd/corr_part/ci
+
+ci-flow:
+	$(MAKE) PART_VARIANT=ci part-synth
+	$(MAKE) PART_VARIANT=ci part-floorplan
+	$(MAKE) PART_VARIANT=ci part-global-place
+	@for mode in func shift; do \
+		echo "CI checks, mode $$mode: unconstrained endpoints, unmatched constraints, macro placement, supply connection"; \
+		CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/corr_part_$$mode.sdc \
+		PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -exit -threads 6 $(ROOT)/flow/scripts/ci_checks.tcl \
+			2>&1 | tee $(CI_LOGS)/ci_checks_$$mode.log || exit 1; \
+	done
+	@echo "CI checks: floorplan and scan rules"
+	$(MAKE) PART_VARIANT=ci CHECK_PLACED=3_3_place_gp.odb check-floorplan
+
+# Top level
+-include $(ROOT)/flow/corr_top/top.mk

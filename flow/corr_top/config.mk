@@ -1,0 +1,52 @@
+# corr_top flow settings
+
+export PLATFORM        = sky130hd
+export DESIGN_NAME     = corr_top
+export DESIGN_NICKNAME = corr_top
+
+TOP_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))../scripts)
+include $(dir $(DESIGN_CONFIG))common.mk
+
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SDC_FILE      = $(TOP_SDC_FILE)
+
+# SRAM views: run-time copies with antenna gate areas and without the address slew limit
+TOP_VIEWS_DIR = $(WORK_HOME)/views
+TOP_SRAM_LEFS = $(foreach m,$(TOP_SRAMS),$(TOP_VIEWS_DIR)/$(m).lef)
+TOP_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(TOP_VIEWS_DIR)/$(m).lib)
+
+export ADDITIONAL_LEFS = $(TOP_SRAM_LEFS) $(TOP_PART_LEF)
+export ADDITIONAL_LIBS = $(TOP_SRAM_LIBS) $(TOP_PART_SLOW_LIB)
+export ADDITIONAL_GDS  = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/gds/$(m).gds) $(TOP_PART_GDS)
+
+# Corners
+TOP_SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(TOP_SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SRAM_LIBS) $(TOP_PART_SLOW_LIB)
+export FAST_LIB_FILES = $(TOP_SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_SRAM_LIBS) $(TOP_PART_FAST_LIB)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# Floorplan
+TOP_OUTLINE_MK = $(WORK_HOME)/outline.mk
+-include $(TOP_OUTLINE_MK)
+export TOP_SOUTH_CHANNEL TOP_SRAM_GAP TOP_PART_GAP TOP_SRAM_ORDER TOP_SRAM_MIRRORED TOP_PARTITIONS
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export TAPCELL_TCL     = $(TOP_SCRIPTS)/top_tapcell.tcl
+export PDN_TCL         = $(TOP_SCRIPTS)/top_pdn.tcl
+export MAX_ROUTING_LAYER = met5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/top_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl

@@ -1,0 +1,83 @@
+# corr_top flow targets
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOP_FLOW_DIR)/common.mk
+
+TOP_CONFIG  = $(TOP_FLOW_DIR)/config.mk
+TOP_WORK   ?= $(TOP_PROJECT_DIR)/build/corr_top
+TOP_THREADS ?= 4
+TOP_RESULTS = $(TOP_WORK)/results/sky130hd/corr_top/base
+
+# Pass the inputs that a caller may override on to the flow
+TOP_INPUTS = TOP_VERILOG_FILES TOP_SDC_FILE TOP_PART_LEF TOP_PART_SLOW_LIB TOP_PART_FAST_LIB TOP_PART_GDS
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+	$(foreach v,$(TOP_INPUTS),$(v)="$(strip $($(v)))")
+
+.PHONY: top-views top-outline top-synth top-floorplan top-place top-cts top-route top-finish \
+	top-timing top-image top-clean-floorplan top-clean
+
+# Rewrite the SRAM views only when the script changes, so that synthesis stays current
+TOP_VIEW_FILES = $(foreach m,$(TOP_SRAMS),$(TOP_WORK)/views/$(m).lef $(TOP_WORK)/views/$(m).lib)
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEW_FILES) &: $(TOP_PROJECT_DIR)/scripts/top_sram_views.py
+	@mkdir -p $(TOP_WORK)
+	python3 $(TOP_PROJECT_DIR)/scripts/top_sram_views.py --sram-dir $(TOP_SRAM_DIR) \
+		--output $(TOP_WORK)/views $(TOP_SRAMS)
+
+# Derive the die from the partition and SRAM sizes. A changed outline takes
+# effect once the floorplan is built again (make top-clean-floorplan).
+top-outline: $(TOP_WORK)/outline.mk
+
+$(TOP_WORK)/outline.mk: $(TOP_PART_LEF) $(TOP_FLOW_DIR)/common.mk $(TOP_PROJECT_DIR)/scripts/top_outline.py
+	@mkdir -p $(TOP_WORK)
+	python3 $(TOP_PROJECT_DIR)/scripts/top_outline.py --part-lef $(TOP_PART_LEF) \
+		$(foreach m,$(TOP_SRAM_ROW),--sram-lef $(TOP_SRAM_DIR)/lef/$(m).lef) \
+		--margin $(TOP_CORE_MARGIN) --south $(TOP_SOUTH_CHANNEL) --north $(TOP_NORTH_CHANNEL) \
+		--sram-end $(TOP_SRAM_END) --sram-gap $(TOP_SRAM_GAP) --part-gap $(TOP_PART_GAP) \
+		--output $(TOP_WORK)/outline.mk
+
+top-synth: top-views
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth top-outline
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-finish: top-route
+	$(TOP_ORFS) finish
+
+# Report timing of a stage database, one corner a session, so that the SDC
+# picks that corner's SRAM derate: make top-timing TOP_STAGE=4_cts
+TOP_STAGE ?= 3_place
+top-timing:
+	$(foreach c,slow fast,CORR_CORNER=$(c) $(TOP_ORFS) CORNERS=$(c) TOP_STAGE=$(TOP_STAGE) \
+		TOP_REPORT_DIR=$(TOP_WORK)/timing RUN_LOG_NAME_STEM=top_timing_$(c) \
+		RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/top_timing.tcl run &&) true
+
+# Picture of a stage database: make top-image TOP_STAGE=2_floorplan
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach m,$(TOP_SRAMS),$(TOP_WORK)/views/$(m).lef) $(TOP_PART_LEF)
+top-image:
+	@mkdir -p $(TOP_WORK)/image
+	TOP_IMAGE_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_IMAGE_DEF=$(TOP_WORK)/image/$(TOP_STAGE).def \
+		TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
+		openroad -exit -no_splash -threads $(TOP_THREADS) $(TOP_PROJECT_DIR)/flow/scripts/top_image_def.tcl
+	klayout -zz -r $(TOP_PROJECT_DIR)/scripts/top_image.py -rd design=$(TOP_WORK)/image/$(TOP_STAGE).def \
+		-rd lefs="$(TOP_IMAGE_LEFS)" -rd png=$(TOP_WORK)/$(TOP_STAGE).png
+
+top-clean-floorplan:
+	$(TOP_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+
+top-clean:
+	rm -rf $(TOP_WORK)

@@ -1,0 +1,4 @@
+# Tie cell padding
+
+# Keep conb_1 one site from its neighbours, which otherwise can break npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
