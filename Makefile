@@ -18,7 +18,7 @@ ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) $(PART_ARGS)
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-cts part-route part-final part-abstract part-all
-.PHONY: part-timing part-image ci-flow check-floorplan check-floorplan-cases
+.PHONY: part-timing part-image part-placed-abstract ci-flow check-floorplan check-floorplan-cases
 
 all: part-all
 
@@ -69,6 +69,18 @@ $(PART_RESULTS)/6_final.odb:
 part-abstract: | $(PART_RESULTS)/6_final.odb
 	$(ORFS_PART) do-generate_abstract CORNERS=slow
 	$(ORFS_PART) do-generate_abstract CORNERS=fast
+
+# Abstract of the placed partition for the top's trial placement, one corner
+# a session
+PART_ABSTRACT_DIR := $(ROOT)/build/corr_part/abstract
+part-placed-abstract: | $(PART_RESULTS)/3_place.odb
+	@mkdir -p $(PART_LOGS)
+	for corner in slow fast; do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(PART_RESULTS)/3_place.odb ABSTRACT_SDC=$(ROOT)/constraints/corr_part_func.sdc \
+		ABSTRACT_DIR=$(PART_ABSTRACT_DIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -exit -threads 4 $(ROOT)/flow/scripts/part_abstract.tcl 2>&1 \
+			| tee $(PART_LOGS)/part_abstract_$$corner.log || exit 1; \
+	done
 
 # Placed timing at the slow corner
 part-timing: | $(PART_RESULTS)/3_place.odb
@@ -129,3 +141,42 @@ ci-flow:
 
 # Top level
 -include $(ROOT)/flow/corr_top/top.mk
+
+# Continuous integration
+# The partition flow runs beside the bench and mutant checks. The top is
+# synthesized on an abstract of the CI placement, so that its constraints are
+# judged with the partition's arcs.
+CI_SIGNOFF := $(ROOT)/build/signoff
+CI_ABSTRACT := $(PART_WORK)/ci_abstract
+CI_TOP_WORK := $(ROOT)/build/corr_top_ci
+
+.PHONY: ci ci-function ci-early
+
+ci-function:
+	@mkdir -p $(CI_SIGNOFF)
+	signoff run signoff/corr_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci_function_top
+	signoff run signoff/corr_part.toml --only lock,design,bench --out $(CI_SIGNOFF)/ci_function_part
+
+ci-early:
+	@mkdir -p $(PART_LOGS)
+	for corner in slow fast; do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CI_RESULTS)/3_3_place_gp.odb ABSTRACT_SDC=$(ROOT)/constraints/corr_part_func.sdc \
+		ABSTRACT_DIR=$(CI_ABSTRACT) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -exit -threads 4 $(ROOT)/flow/scripts/part_abstract.tcl > $(CI_LOGS)/ci_abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	$(MAKE) TOP_WORK=$(CI_TOP_WORK) TOP_PART_DIR=$(CI_ABSTRACT) top-synth
+	signoff run signoff/corr_part.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_SIGNOFF)/ci_early_part
+	signoff run signoff/corr_top.toml --early $(CI_TOP_WORK)/results/sky130hd/corr_top/base/1_2_yosys.v \
+		-D part_dir=$(CI_ABSTRACT) --out $(CI_SIGNOFF)/ci_early_top
+
+ci:
+	@echo "ci: partition flow through global placement, in the background"
+	@mkdir -p $(CI_SIGNOFF)
+	$(MAKE) ci-flow > $(CI_SIGNOFF)/ci_flow.log 2>&1 & flow=$$!; \
+	$(MAKE) ci-function; function=$$?; \
+	wait $$flow; flow_status=$$?; \
+	echo "ci: flow log follows"; tail -n 40 $(CI_SIGNOFF)/ci_flow.log; \
+	if [ $$function -ne 0 ]; then echo "ci: FAIL bench or mutants"; exit 1; fi; \
+	if [ $$flow_status -ne 0 ]; then echo "ci: FAIL partition flow or its checks"; exit 1; fi
+	$(MAKE) ci-early
+	@echo "ci: PASS"

@@ -2,6 +2,9 @@
 include = "signoff/corr_top.limits.toml"
 design = "designs/corr_top.json"
 
+[vars]
+part_dir = "build/corr_part/abstract"
+
 [files]
 synth = "build/corr_top/results/sky130hd/corr_top/base/1_2_yosys.v"
 odb = "build/corr_top/results/sky130hd/corr_top/base/6_final.odb"
@@ -23,9 +26,9 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 
 [[macro]]
 name = "corr_part"
-lef = "build/corr_part/abstract/corr_part.lef"
+lef = "$part_dir/corr_part.lef"
 gds = "build/corr_part/results/sky130hd/corr_part/base/6_final.gds"
-lib = { slow = "build/corr_part/abstract/corr_part_slow.lib", fast = "build/corr_part/abstract/corr_part_fast.lib" }
+lib = { slow = "$part_dir/corr_part_slow.lib", fast = "$part_dir/corr_part_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

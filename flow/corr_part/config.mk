@@ -16,14 +16,17 @@ export SDC_FILE = $(CORR_ROOT)/constraints/corr_part_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 12218
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ADDER_MAP_FILE =
+# Map carry chains with the Brent-Kung default instead of the flow's
+# Kogge-Stone map, which added 12,000 cells (runs/part_synth.rst)
+export SYNTH_OPERATIONS_ARGS = -booth
 
 # Corners and threads
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-export NUM_CORES = 6
+export NUM_CORES ?= 8
 export OR_SEED = 1
 
 # Floorplan

@@ -7,11 +7,11 @@ TOP_VERILOG_FILES ?= $(sort $(wildcard $(TOP_PROJECT_DIR)/rtl/top/*.sv))
 TOP_SDC_FILE      ?= $(TOP_PROJECT_DIR)/constraints/corr_top_func.sdc
 
 # Partition abstract, one Liberty view for each corner
-TOP_PART_DIR      ?= $(TOP_PROJECT_DIR)/build/corr_part/results/sky130hd/corr_part/base
+TOP_PART_DIR      ?= $(TOP_PROJECT_DIR)/build/corr_part/abstract
 TOP_PART_LEF      ?= $(TOP_PART_DIR)/corr_part.lef
 TOP_PART_SLOW_LIB ?= $(TOP_PART_DIR)/corr_part_slow.lib
 TOP_PART_FAST_LIB ?= $(TOP_PART_DIR)/corr_part_fast.lib
-TOP_PART_GDS      ?= $(wildcard $(TOP_PART_DIR)/6_final.gds)
+TOP_PART_GDS      ?= $(wildcard $(TOP_PROJECT_DIR)/build/corr_part/results/sky130hd/corr_part/base/6_final.gds)
 
 # SRAM macros
 TOP_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros

@@ -30,8 +30,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ADDER_MAP_FILE =
+export SYNTH_OPERATIONS_ARGS = -booth
 
 # Floorplan
 TOP_OUTLINE_MK = $(WORK_HOME)/outline.mk

@@ -1,54 +1,5 @@
-# Correlator partition settings with feedthrough pins on met2 and routing to met5
+# Partition settings with the feedthrough pins on met2 and routing up to met5
 
-CORR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
-export HOOKS_DIR := $(CORR_ROOT)/flow/scripts
-PDK_ROOT ?= /opt/pdk
-SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-
-export DESIGN_NAME = corr_part
-export DESIGN_NICKNAME = corr_part
-export PLATFORM = sky130hd
-
-# Synthesis
-export VERILOG_FILES ?= $(sort $(wildcard $(CORR_ROOT)/rtl/part/*.sv))
-export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(CORR_ROOT)/constraints/corr_part_func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 12218
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
-export ADDER_MAP_FILE =
-
-# Corners and threads
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-export NUM_CORES = 6
-export OR_SEED = 1
-
-# Floorplan
-export PART_UTILIZATION = 0.50
-export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/part_floorplan.tcl
-export FOOTPRINT_TCL = $(HOOKS_DIR)/part_pins.tcl
-export FEEDTHROUGH_PIN_LAYER = met2
-export SOUTH_PIN_LAYER = met2
-export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl
-export PDN_TCL = $(HOOKS_DIR)/part_pdn.tcl
 export MAX_ROUTING_LAYER = met5
-
-# Placement
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export FEEDTHROUGH_PIN_LAYER = met2
 export SCAN_CHAINS = 4
-export PRE_DETAIL_PLACE_TCL = $(HOOKS_DIR)/cell_padding.tcl
-export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/part_place_repair.tcl
-export HOLD_SLACK_MARGIN = 0.15
-
-# Clock tree
-export PART_SDC_FILE = $(SDC_FILE)
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(HOOKS_DIR)/cell_padding.tcl
-export POST_CTS_TCL = $(HOOKS_DIR)/part_cts_repair.tcl
-
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/part_global_route.tcl
