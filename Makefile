@@ -18,7 +18,7 @@ ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) $(PART_ARGS)
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-cts part-route part-final part-abstract part-all
-.PHONY: part-timing part-image part-placed-abstract ci-flow check-floorplan check-floorplan-cases
+.PHONY: part-timing part-image part-abstract-views ci-flow check-floorplan check-floorplan-cases
 
 all: part-all
 
@@ -70,13 +70,15 @@ part-abstract: | $(PART_RESULTS)/6_final.odb
 	$(ORFS_PART) do-generate_abstract CORNERS=slow
 	$(ORFS_PART) do-generate_abstract CORNERS=fast
 
-# Abstract of the placed partition for the top's trial placement, one corner
-# a session
-PART_ABSTRACT_DIR := $(ROOT)/build/corr_part/abstract
-part-placed-abstract: | $(PART_RESULTS)/3_place.odb
+# Partition abstract for the top, one corner a session
+PART_ABSTRACT_DIR ?= $(ROOT)/build/corr_part/abstract
+PART_ABSTRACT_STAGE ?= 4_cts
+PART_ABSTRACT_SPEF ?=
+part-abstract-views: | $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).odb
 	@mkdir -p $(PART_LOGS)
-	for corner in slow fast; do \
-		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(PART_RESULTS)/3_place.odb ABSTRACT_SDC=$(ROOT)/constraints/corr_part_func.sdc \
+	for corner in slow typical fast; do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(PART_RESULTS)/$(PART_ABSTRACT_STAGE).odb ABSTRACT_CLOCK_TREE=1 \
+		ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) ABSTRACT_SDC=$(ROOT)/constraints/corr_part_func.sdc \
 		ABSTRACT_DIR=$(PART_ABSTRACT_DIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_splash -exit -threads 4 $(ROOT)/flow/scripts/part_abstract.tcl 2>&1 \
 			| tee $(PART_LOGS)/part_abstract_$$corner.log || exit 1; \
@@ -154,18 +156,19 @@ CI_TOP_WORK := $(ROOT)/build/corr_top_ci
 
 ci-function:
 	@mkdir -p $(CI_SIGNOFF)
-	signoff run signoff/corr_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/ci_function_top
+	signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function_top
 	signoff run signoff/corr_part.toml --only lock,design,bench --out $(CI_SIGNOFF)/ci_function_part
 
 ci-early:
-	@mkdir -p $(PART_LOGS)
-	for corner in slow fast; do \
-		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CI_RESULTS)/3_3_place_gp.odb ABSTRACT_SDC=$(ROOT)/constraints/corr_part_func.sdc \
-		ABSTRACT_DIR=$(CI_ABSTRACT) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-		openroad -no_splash -exit -threads 4 $(ROOT)/flow/scripts/part_abstract.tcl > $(CI_LOGS)/ci_abstract_$$corner.log 2>&1 || exit 1; \
-	done
-	$(MAKE) TOP_WORK=$(CI_TOP_WORK) TOP_PART_DIR=$(CI_ABSTRACT) top-synth
+	@mkdir -p $(CI_LOGS)
 	signoff run signoff/corr_part.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_SIGNOFF)/ci_early_part
+	@echo "ci: partition clock tree, for the abstract that the top's early check reads"
+	$(MAKE) PART_VARIANT=ci part-place > $(CI_LOGS)/ci_place.log 2>&1 || (tail -n 30 $(CI_LOGS)/ci_place.log; exit 1)
+	$(MAKE) PART_VARIANT=ci part-cts > $(CI_LOGS)/ci_cts.log 2>&1 || (tail -n 30 $(CI_LOGS)/ci_cts.log; exit 1)
+	$(MAKE) PART_VARIANT=ci PART_ABSTRACT_DIR=$(CI_ABSTRACT) part-abstract-views > $(CI_LOGS)/ci_abstract.log 2>&1 \
+		|| (tail -n 30 $(CI_LOGS)/ci_abstract.log; exit 1)
+	$(MAKE) TOP_WORK=$(CI_TOP_WORK) TOP_PART_DIR=$(CI_ABSTRACT) top-synth > $(CI_LOGS)/ci_top_synth.log 2>&1 \
+		|| (tail -n 30 $(CI_LOGS)/ci_top_synth.log; exit 1)
 	signoff run signoff/corr_top.toml --early $(CI_TOP_WORK)/results/sky130hd/corr_top/base/1_2_yosys.v \
 		-D part_dir=$(CI_ABSTRACT) --out $(CI_SIGNOFF)/ci_early_top
 
@@ -180,3 +183,46 @@ ci:
 	if [ $$flow_status -ne 0 ]; then echo "ci: FAIL partition flow or its checks"; exit 1; fi
 	$(MAKE) ci-early
 	@echo "ci: PASS"
+
+# Scan shift and reset simulations
+# Give SCAN_PART_ODB as well to run the top's database with its 20 chains.
+DFT_WORK ?= $(ROOT)/build/dft
+SCAN_ODB ?= $(PART_RESULTS)/3_place.odb
+SCAN_PART_ODB ?=
+SCAN_SIMULATOR ?= icarus
+SCAN_SIM = PDK_ROOT=$(PDK_ROOT) $(ROOT)/scripts/scan_shift_sim.sh --simulator $(SCAN_SIMULATOR)
+RESET_SIM = PDK_ROOT=$(PDK_ROOT) $(ROOT)/scripts/reset_sim.sh
+
+.PHONY: scan-sim scan-sim-case reset-sim reset-sim-case scan_sim reset_sim
+
+scan-sim:
+	$(SCAN_SIM) --odb $(SCAN_ODB) $(if $(SCAN_PART_ODB),--part-odb $(SCAN_PART_ODB)) --work $(DFT_WORK)/scan_sim
+
+# Each case must fail in the simulation itself, not before it
+scan-sim-case:
+	@mkdir -p $(DFT_WORK)
+	@for edit in $(ROOT)/tests/cases/scan_sim/*.tcl; do \
+		name=$$(basename $$edit .tcl); \
+		echo "Case $$name: expect a failure"; \
+		if $(SCAN_SIM) --odb $(SCAN_ODB) --edit $$edit --work $(DFT_WORK)/scan_case_$$name > $(DFT_WORK)/scan_case_$$name.log 2>&1; then \
+			echo "  not caught"; exit 1; fi; \
+		grep -E '^Case:|^Scan shift: (chain|[0-9]+ flops)|^FAIL' $(DFT_WORK)/scan_case_$$name.log | sed 's/^/  /'; \
+		grep -q '^FAIL scan shift' $(DFT_WORK)/scan_case_$$name.log || { echo "  failed before the simulation"; exit 1; }; \
+	done
+
+reset-sim:
+	$(RESET_SIM) --work $(DFT_WORK)/reset_sim
+
+reset-sim-case:
+	@mkdir -p $(DFT_WORK)
+	@for arguments in $(ROOT)/tests/cases/reset_sim/*.args; do \
+		name=$$(basename $$arguments .args); \
+		echo "Case $$name: expect a failure"; \
+		if $(RESET_SIM) --case $$arguments --work $(DFT_WORK)/reset_case_$$name > $(DFT_WORK)/reset_case_$$name.log 2>&1; then \
+			echo "  not caught"; exit 1; fi; \
+		grep -E '^  Reset sim: .* is [xz] |FAIL' $(DFT_WORK)/reset_case_$$name.log | head -n 8 | sed 's/^ */  /'; \
+		grep -q 'FAIL reset sim' $(DFT_WORK)/reset_case_$$name.log || { echo "  failed before the simulation"; exit 1; }; \
+	done
+
+scan_sim: scan-sim
+reset_sim: reset-sim

@@ -18,9 +18,14 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 # Drive and load every port
-# The clock port gets no driving cell, because the timing model would add that
-# cell's delay to every arc of the abstract.
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [delete_from_list [all_inputs] [get_ports clk]]
+# The abstract script sets ::writing_abstract, and the clock port then gets no
+# driving cell, because the timing model would add that cell's delay to every
+# arc of the abstract.
+if {[info exists ::writing_abstract] && $::writing_abstract} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [delete_from_list [all_inputs] [get_ports clk]]
+} else {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Count budgets from the mean clock arrival

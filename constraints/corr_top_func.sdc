@@ -14,7 +14,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Pick the corner from sign-off, else from CORR_CORNER, else slow
+# Pick the corner from sign-off, else from CORR_CORNER
+# The flow loads the slow and fast corners in one session and names neither,
+# so it takes both corners' derates below.
 if {[info exists ::SIGNOFF_CORNER]} {
     set corner $::SIGNOFF_CORNER
 } elseif {[info exists ::env(SIGNOFF_CORNER)]} {
@@ -22,7 +24,7 @@ if {[info exists ::SIGNOFF_CORNER]} {
 } elseif {[info exists ::env(CORR_CORNER)]} {
     set corner $::env(CORR_CORNER)
 } else {
-    set corner slow
+    set corner both
 }
 
 # Derate the SRAMs, which have a typical view only
@@ -30,16 +32,21 @@ if {[info exists ::SIGNOFF_CORNER]} {
 # tt_025C_1v80, with 0.1 ns input slew and 10 fF load, the Liberty tables give
 # clock to Q of sky130_fd_sc_hd__dfxtp_1 1.95 times slower rising and 1.88
 # falling, and sky130_fd_sc_hd__buf_4 1.68 and 1.64. The slow corner takes 2.0
-# (late) and 1.6 (early) from that range, each widened by the 10%. At
-# ff_n40C_1v95 the same cells are 0.64 to 0.73 times as fast, so the fast
-# corner takes 0.6 early. Slow-corner SRAM paths are estimates.
+# late from that range, widened by the 10%. Its early derate stays at 0.90,
+# because a typical-only view must not be derated in the direction that helps
+# hold. At ff_n40C_1v95 the same cells are 0.64 to 0.73 times as fast, so the
+# fast corner takes 0.6 early. Slow-corner SRAM paths are estimates.
 switch -glob -- $corner {
     ss_* - slow {
         set sram_late [expr {2.0 * 1.10}]
-        set sram_early [expr {1.6 * 0.90}]
+        set sram_early 0.90
     }
     ff_* - fast {
         set sram_late 1.10
+        set sram_early [expr {0.6 * 0.90}]
+    }
+    both {
+        set sram_late [expr {2.0 * 1.10}]
         set sram_early [expr {0.6 * 0.90}]
     }
     default {
@@ -69,7 +76,7 @@ set outside [at_mean_arrival core]
 # resolves a release that lands near the clock edge.
 set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-set synchronizer [all_fanout -from [get_ports rst_n] -endpoints_only]
+set synchronizer [get_fanout -from [get_ports rst_n] -flat -endpoints_only]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to $synchronizer
 set_false_path -hold -from [get_ports rst_n] -to $synchronizer
 

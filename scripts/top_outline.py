@@ -34,6 +34,8 @@ parser.add_argument('--north', type=float, default=100.0)
 parser.add_argument('--sram-end', type=float, default=110.0)
 parser.add_argument('--sram-gap', type=float, default=60.0)
 parser.add_argument('--part-gap', type=float, default=25.0)
+parser.add_argument('--port-strip', type=float, default=30.0,
+                    help='rows beside the outer partitions for the feedthrough port buffers')
 parser.add_argument('--partitions', type=int, default=4)
 parser.add_argument('--output', required=True)
 args = parser.parse_args()
@@ -49,7 +51,7 @@ print(f'top_outline: corr_part {part_w} x {part_h} um, {len(srams)} SRAMs')
 # Size the core from the SRAM row and the partition row
 row_width = sum(w for w, _ in srams) + args.sram_gap * (len(srams) - 1) + 2 * args.sram_end
 part_width = args.partitions * part_w + (args.partitions - 1) * args.part_gap
-core_w = snap_up(max(row_width, part_width), SITE_WIDTH)
+core_w = snap_up(max(row_width, part_width + 2 * args.port_strip), SITE_WIDTH)
 core_h = snap_up(args.south + max(h for _, h in srams) + args.north + part_h, ROW_HEIGHT)
 
 # Keep the core on the site and row grid of the die

@@ -37,6 +37,47 @@ modes = ["func"]
 output_ns = [-0.2, 7.0]
 
 [[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [-0.2, 7.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [-0.2, 7.0]
+
+# Shift mode: functional ports keep their budgets, the chains take 12.5 ns
+[[timing.port]]
+name = ["snap_in_*"]
+modes = ["shift"]
+input_ns = [-0.2, 6.2]
+
+[[timing.port]]
+name = ["snap_out_*"]
+modes = ["shift"]
+output_ns = [-0.2, 6.2]
+
+[[timing.port]]
+name = ["rst_n", "sample_*", "epoch_tick", "cfg_*", "meas_credit", "tbl_*_rvalid", "tbl_*_rdata"]
+modes = ["shift"]
+input_ns = [-0.2, 7.0]
+
+[[timing.port]]
+name = ["meas_valid", "meas_data", "tbl_*_req", "tbl_*_addr"]
+modes = ["shift"]
+output_ns = [-0.2, 7.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [-0.2, 12.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [-0.2, 12.5]
+
+[[timing.port]]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10

@@ -28,13 +28,50 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 name = "corr_part"
 lef = "$part_dir/corr_part.lef"
 gds = "build/corr_part/results/sky130hd/corr_part/base/6_final.gds"
-lib = { slow = "$part_dir/corr_part_slow.lib", fast = "$part_dir/corr_part_fast.lib" }
+lib = { slow = "$part_dir/corr_part_slow.lib", typical = "$part_dir/corr_part_typical.lib", fast = "$part_dir/corr_part_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin; asserted at once, released through the two-stage synchronizer"
+
+# Scan ports in the functional mode take the configuration budget
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+# Functional ports keep their budgets in the shift mode
+[[timing.port]]
+name = ["snap_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = ["snap_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = ["sample_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.7]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_first", "cfg_data", "meas_ready"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["cfg_ready", "meas_valid", "meas_first", "meas_data"]
+modes = ["shift"]
+output_ns = [0.0, 5.5]
 
 [[inserted]]
 hold = { scan_en = 0 }

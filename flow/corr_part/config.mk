@@ -44,6 +44,8 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/part_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
+# Leave scan_en free in the functional SDC during the flow
+export CORR_SCAN_FREE = 1
 export PRE_DETAIL_PLACE_TCL = $(HOOKS_DIR)/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/part_place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
@@ -56,3 +58,6 @@ export POST_CTS_TCL = $(HOOKS_DIR)/part_cts_repair.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/part_global_route.tcl
+# Repair antennas after detailed routing only. At global routing the repair
+# ran for over 40 minutes without finishing (runs/part_route.rst).
+export SKIP_ANTENNA_REPAIR = 1

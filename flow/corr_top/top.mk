@@ -36,6 +36,7 @@ $(TOP_WORK)/outline.mk: $(TOP_PART_LEF) $(TOP_FLOW_DIR)/common.mk $(TOP_PROJECT_
 		$(foreach m,$(TOP_SRAM_ROW),--sram-lef $(TOP_SRAM_DIR)/lef/$(m).lef) \
 		--margin $(TOP_CORE_MARGIN) --south $(TOP_SOUTH_CHANNEL) --north $(TOP_NORTH_CHANNEL) \
 		--sram-end $(TOP_SRAM_END) --sram-gap $(TOP_SRAM_GAP) --part-gap $(TOP_PART_GAP) \
+		--port-strip $(TOP_PORT_STRIP) \
 		--output $(TOP_WORK)/outline.mk
 
 top-synth: top-views

@@ -1,7 +1,16 @@
 # Top timing report of one stage and one corner
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TOP_STAGE).odb 3_place.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Read the stage database with the project SDC, not the stage's copy of it,
+# because the copy holds the derates of the corner that synthesis saw
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TOP_STAGE).odb
+if { ![string match {[123]_*} $::env(TOP_STAGE)] } {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set corner [lindex $::env(CORNERS) 0]
 set report_dir $::env(TOP_REPORT_DIR)
@@ -33,9 +42,35 @@ report_checks -path_delay max -through [get_pins -hierarchical */u_sram/dout*] \
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.drv.rpt
 puts "top_timing: reports in $report_dir"
 
+# Worst setup and hold slack of each partition port group
+set ports [open $stem.partition_ports.rpt w]
+puts $ports "instance group        setup     hold"
+foreach partition [get_cells {u_part*}] {
+  set name [get_full_name $partition]
+  foreach group {snap_in snap_out sample epoch cfg meas tbl_gps tbl_bds tbl_sec} {
+    set pins [get_pins -quiet $name/${group}_*]
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    set line [format "%-8s %-9s" $name $group]
+    foreach delay {max min} {
+      set path [find_timing_paths -through $pins -path_delay $delay]
+      if { [llength $path] == 0 } {
+        append line "        -"
+        continue
+      }
+      append line [format " %8.3f" [get_property $path slack]]
+    }
+    puts $ports $line
+  }
+}
+close $ports
+
 # Measure how far each SRAM read port's data registers sit from its data pins
+# Repair buffers on the way are passed, so the distance is to the register.
+set block [ord::get_db_block]
 set distances [open $stem.sram_registers.rpt w]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if { ![string match sky130_sram_* [[$inst getMaster] getName]] } {
     continue
   }
@@ -43,19 +78,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     set worst 0.0
     set registers 0
     foreach iterm [$inst getITerms] {
-      if { ![string match "$port\\\[*" [[$iterm getMTerm] getName]] } {
-        continue
-      }
-      set net [$iterm getNet]
-      if { $net == "NULL" } {
+      if { ![string match "$port\\\[*" [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
         continue
       }
       set pin [$iterm getBBox]
-      foreach sink [$net getITerms] {
-        if { [$sink isOutputSignal] || [[$sink getInst] getMaster] == [$inst getMaster] } {
-          continue
-        }
-        set box [[$sink getInst] getBBox]
+      set source [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      foreach endpoint [get_fanout -from $source -endpoints_only -flat] {
+        set sink [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        set box [$sink getBBox]
         set dx [expr { ([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0 }]
         set dy [expr { ([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0 }]
         set distance [ord::dbu_to_microns [expr { round(abs($dx) + abs($dy)) }]]
@@ -63,8 +93,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr registers
       }
     }
-    puts $distances [format "%-24s %-5s %3d loads, farthest %.0f um" [$inst getName] $port $registers $worst]
-    puts [format "top_timing: %s %s farthest load %.0f um" [$inst getName] $port $worst]
+    puts $distances [format "%-24s %-5s %3d registers, farthest %.0f um" [$inst getName] $port $registers $worst]
+    puts [format "top_timing: %s %s farthest register %.0f um" [$inst getName] $port $worst]
   }
 }
 close $distances
