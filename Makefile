@@ -144,6 +144,28 @@ ci-flow:
 # Top level
 -include $(ROOT)/flow/corr_top/top.mk
 
+# Hand-off views of the partition: GDS, LEF, Liberty for each corner, netlist,
+# SPEF and SDC, all from the final database
+HANDOFF := $(ROOT)/build/handoff
+.PHONY: part-handoff signoff
+
+part-handoff: | $(PART_RESULTS)/6_final.odb
+	$(MAKE) PART_ABSTRACT_STAGE=6_final PART_ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef part-abstract-views
+	@mkdir -p $(HANDOFF)/corr_part
+	cp $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $(HANDOFF)/corr_part/
+	cp $(PART_ABSTRACT_DIR)/corr_part.lef $(PART_ABSTRACT_DIR)/corr_part_*.lib $(HANDOFF)/corr_part/
+	cp $(ROOT)/constraints/corr_part_func.sdc $(ROOT)/constraints/corr_part_shift.sdc $(HANDOFF)/corr_part/
+	@echo "part-handoff: views in $(HANDOFF)/corr_part"
+
+# Rebuild both levels from the sources and judge them
+signoff:
+	$(MAKE) part-final
+	$(MAKE) part-handoff
+	$(MAKE) top-finish
+	signoff run signoff/corr_part.toml
+	signoff run signoff/corr_top.toml
+	$(MAKE) check-floorplan
+
 # Continuous integration
 # The partition flow runs beside the bench and mutant checks. The top is
 # synthesized on an abstract of the CI placement, so that its constraints are
@@ -206,7 +228,7 @@ scan-sim-case:
 		echo "Case $$name: expect a failure"; \
 		if $(SCAN_SIM) --odb $(SCAN_ODB) --edit $$edit --work $(DFT_WORK)/scan_case_$$name > $(DFT_WORK)/scan_case_$$name.log 2>&1; then \
 			echo "  not caught"; exit 1; fi; \
-		grep -E '^Case:|^Scan shift: (chain|[0-9]+ flops)|^FAIL' $(DFT_WORK)/scan_case_$$name.log | sed 's/^/  /'; \
+		grep -E 'Case:|^Scan shift: (chain|[0-9]+ flops)|^FAIL' $(DFT_WORK)/scan_case_$$name.log | sed 's/^ */  /'; \
 		grep -q '^FAIL scan shift' $(DFT_WORK)/scan_case_$$name.log || { echo "  failed before the simulation"; exit 1; }; \
 	done
 
@@ -220,7 +242,8 @@ reset-sim-case:
 		echo "Case $$name: expect a failure"; \
 		if $(RESET_SIM) --case $$arguments --work $(DFT_WORK)/reset_case_$$name > $(DFT_WORK)/reset_case_$$name.log 2>&1; then \
 			echo "  not caught"; exit 1; fi; \
-		grep -E '^  Reset sim: .* is [xz] |FAIL' $(DFT_WORK)/reset_case_$$name.log | head -n 8 | sed 's/^ */  /'; \
+		grep -E '^  Reset sim: .* is [xz] ' $(DFT_WORK)/reset_case_$$name.log | head -n 6 | sed 's/^ */  /'; \
+		grep -E 'FAIL' $(DFT_WORK)/reset_case_$$name.log | sed 's/^ */  /'; \
 		grep -q 'FAIL reset sim' $(DFT_WORK)/reset_case_$$name.log || { echo "  failed before the simulation"; exit 1; }; \
 	done
 

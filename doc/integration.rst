@@ -24,25 +24,24 @@ Feedthrough pin order
 The feedthrough pins are on met3, in a band along the north part of the west and east edges.
 ``snap_in_*`` on the west edge and ``snap_out_*`` on the east edge use the same heights, bit for bit.
 
-.. list-table:: Order from north to south
+.. list-table:: Pin heights above the partition's south edge
    :header-rows: 1
 
-   * - Position
-     - West edge
+   * - West edge
      - East edge
-   * - 1
-     - ``snap_in_valid``
+     - Height of the pin centre (um)
+   * - ``snap_in_valid``
      - ``snap_out_valid``
-   * - 2 to 17
-     - ``snap_in_addr[15]`` down to ``snap_in_addr[0]``
-     - ``snap_out_addr[15]`` down to ``snap_out_addr[0]``
-   * - 18 to 145
-     - ``snap_in_data[127]`` down to ``snap_in_data[0]``
-     - ``snap_out_data[127]`` down to ``snap_out_data[0]``
+     - 999.94
+   * - ``snap_in_addr[i]``, i = 0 to 15
+     - ``snap_out_addr[i]``
+     - 998.58 - 1.36 i
+   * - ``snap_in_data[i]``, i = 0 to 127
+     - ``snap_out_data[i]``
+     - 976.82 - 1.36 i (804.10 for bit 127)
 
-The exact heights come from the partition's pin placement script and its LEF.
-If you own the acquisition engine or the block east of the correlator, place your pins in the same order at those heights.
-The top's west and east feedthrough ports sit at the same heights as the partition pins.
+The pins are 1.36 um apart (two met3 tracks), in a partition 1,020 um tall, and these heights are read from the LEF of run ``base`` at commit 7b90902.
+The pin placement script sets them, so a new partition outline moves them, and the LEF in the hand-off views is the reference.
 
 Power
 -----

@@ -420,14 +420,16 @@ No chain crosses a partition boundary, and no chain ends on a synchronizer stage
 Floorplan
 ---------
 
-Every size below is an estimate from the cell counts, and each is replaced by the first synthesis.
+The plan sized both levels from the estimated cell counts.
+The first synthesis replaced those sizes, and the outlines below are the measured ones.
 
 Partition
 ~~~~~~~~~
 
 The partition is near square at 50% starting utilization.
-Of about 16,000 cells, a third are scan flops at about 25 um2 and the rest average about 7 um2, about 210,000 um2 in all.
-At 50% this needs 420,000 um2, an outline of about 650 um x 650 um.
+The estimate of about 16,000 cells, a third of them scan flops at about 25 um2, gave about 210,000 um2 and an outline of about 650 um x 650 um.
+The first synthesis at ``CHANNELS`` = 4 gave 40,898 cells with 8,573 flip-flops in 437,696 um2, and 491,329 um2 after the scan swap.
+At 50% after the scan swap and the well taps, the floorplan script sets a core of 1,008.32 um x 1,009.12 um and a die of 1,019.36 um x 1,020.00 um, with two rows of margin on every side.
 The partition routes on met1 to met4.
 
 The feedthrough pins run on met3 in a band along the north part of the west and east edges, at the same heights on both edges.
@@ -478,6 +480,10 @@ A channel about 60 um tall under the SRAMs holds the read data registers of the 
    * - Die, with edge margins
      - about 3,650
      - about 1,300
+
+With the measured partition the die is 4,232.92 um x 1,648.32 um.
+The partition row (4 x 1,019.36 um with 24.84 um channels) sets its width, and the partition, the channel of about 100 um, the SRAM row and the south channel of about 60 um set its height.
+The SRAM row is centred under the partitions, from x = 403 um to 3,832 um.
 
 The four partitions are 25 um apart, in the same orientation, centred over the SRAM strip.
 The top's feedthrough pins sit on the west and east edges at the heights of the partition pins.
