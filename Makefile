@@ -165,6 +165,8 @@ signoff:
 	signoff run signoff/corr_part.toml
 	signoff run signoff/corr_top.toml
 	$(MAKE) check-floorplan
+	$(MAKE) SCAN_ODB=$(PART_RESULTS)/6_final.odb scan-sim
+	$(MAKE) reset-sim
 
 # Continuous integration
 # The partition flow runs beside the bench and mutant checks. The top is
@@ -204,6 +206,11 @@ ci:
 	if [ $$function -ne 0 ]; then echo "ci: FAIL bench or mutants"; exit 1; fi; \
 	if [ $$flow_status -ne 0 ]; then echo "ci: FAIL partition flow or its checks"; exit 1; fi
 	$(MAKE) ci-early
+	@echo "ci: four-state reset simulation and its failing case"
+	$(MAKE) reset-sim
+	$(MAKE) reset-sim-case
+	@echo "ci: scan shift simulation of the CI partition"
+	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim
 	@echo "ci: PASS"
 
 # Scan shift and reset simulations
@@ -215,10 +222,10 @@ SCAN_SIMULATOR ?= icarus
 SCAN_SIM = PDK_ROOT=$(PDK_ROOT) $(ROOT)/scripts/scan_shift_sim.sh --simulator $(SCAN_SIMULATOR)
 RESET_SIM = PDK_ROOT=$(PDK_ROOT) $(ROOT)/scripts/reset_sim.sh
 
-.PHONY: scan-sim scan-sim-case reset-sim reset-sim-case scan_sim reset_sim
+.PHONY: scan-sim scan-sim-case reset-sim reset-sim-case
 
 scan-sim:
-	$(SCAN_SIM) --odb $(SCAN_ODB) $(if $(SCAN_PART_ODB),--part-odb $(SCAN_PART_ODB)) --work $(DFT_WORK)/scan_sim
+	$(SCAN_SIM) --odb $(SCAN_ODB) $(if $(SCAN_PART_ODB),--part-odb $(SCAN_PART_ODB) --work $(DFT_WORK)/scan_sim_top,--work $(DFT_WORK)/scan_sim)
 
 # Each case must fail in the simulation itself, not before it
 scan-sim-case:
@@ -247,5 +254,3 @@ reset-sim-case:
 		grep -q 'FAIL reset sim' $(DFT_WORK)/reset_case_$$name.log || { echo "  failed before the simulation"; exit 1; }; \
 	done
 
-scan_sim: scan-sim
-reset_sim: reset-sim

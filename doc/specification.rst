@@ -99,7 +99,8 @@ Start and stop
 An enabled channel fetches the current and next word of each of its streams and starts at the first epoch tick after all of them have arrived.
 
 The flops of each channel are clocked through a ``clock_gate`` wrapper (sky130_fd_sc_hd__sdlclkp_4, with ``scan_en`` on SCE).
-Its enable is a flip-flop on the partition clock, set while the channel is enabled, while the reset is asserted, and while a table read or a record of the channel is pending.
+Its enable is the OR of registered signals: the partition's reset register, the channel's register write strobe, and the channel's busy flag (enabled, starting, a table read pending, or a record waiting to be sent).
+The latch inside the gate cell holds the enable through the high phase of the clock, so the OR needs no register of its own.
 The gate is therefore open during reset, and a channel that is stopped during a read takes its response before the gate closes.
 
 A stopped channel stops correlating in the same cycle and discards its sums.
@@ -377,11 +378,11 @@ The distribution register samples an asynchronous change at edge 1, so only edge
    * - Flops with reset
      - Reset at edges 4, 5 and 6
      -
-   * - Channel gate enable flop
-     - Set at edge 4
-     - Cleared at edge 7 unless the channel is pending
+   * - Channel gate enable (from the partition input register)
+     - After edge 3
+     - After edge 6, unless the channel is busy
    * - Gated channel flops
-     - Reset at edges 5 and 6
+     - Reset at edges 4, 5 and 6
      -
 
 A gated flop must see reset on two edges, one more than a synchronous reset needs, to keep a margin of one edge on the only path where the clock itself depends on the reset.
@@ -389,7 +390,7 @@ Every edge less on ``rst_n`` removes one reset edge from every flop.
 ``rst_n`` must therefore be held low across at least two rising edges of ``clk``.
 
 ``rst_n`` has no input budget at the top.
-The path from ``rst_n`` through the clear pins of the synchronizer to the distribution registers is a false path, because assertion is asynchronous by design and release is timed from the synchronizer's own clock.
+The path from ``rst_n`` to the synchronizer is bounded to 5 ns with ``set_max_delay -ignore_clock_latency``, so that both stages see a change within one cycle, and it has no hold check, because assertion is asynchronous by design and the synchronizer resolves a release near the clock edge.
 In the partition ``rst_n`` is a synchronous input with the budget of the samples.
 
 Modes and scan
