@@ -164,7 +164,7 @@ signoff:
 	$(MAKE) top-finish
 	signoff run signoff/corr_part.toml
 	signoff run signoff/corr_top.toml
-	$(MAKE) check-floorplan
+	$(MAKE) CHECK_PLACED=6_final.odb CHECK_TOP_ODB=$(TOP_RESULTS)/6_final.odb check-floorplan
 	$(MAKE) SCAN_ODB=$(PART_RESULTS)/6_final.odb scan-sim
 	$(MAKE) reset-sim
 

@@ -259,7 +259,11 @@ if {[info exists ::env(CHECK_TOP_ODB)] && $::env(CHECK_TOP_ODB) ne ""} {
     set found {}
     set turned {}
     foreach name $order want $expected {
-        set inst [$top findInst $name]
+        # Find the SRAM macro inside its wrapper
+        set inst NULL
+        foreach candidate [$top getInsts] {
+            if {[[$candidate getMaster] isBlock] && [regexp "^$name/" [$candidate getName]]} { set inst $candidate }
+        }
         if {$inst eq "NULL"} {
             lappend turned "$name missing"
             continue
