@@ -67,6 +67,17 @@ set core [$block getCoreArea]
 set tech [ord::get_db_tech]
 set top_layer [[$tech findLayer met4] getRoutingLevel]
 
+# Measure the utilization of the placed core, without fill and decap cells
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {__(fill|decap)} [$master getName]]} continue
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set placed_utilization [expr {$placed_area / ([$core dx] * double([$core dy]))}]
+verdict "placement: utilization" [expr {$placed_utilization < 0.68}] \
+    [format "%.3f of the core in %s, below 0.68 required" $placed_utilization $placed_name]
+
 # Find the die edge that a pin lies on
 proc pin_side {bterm} {
     upvar #0 die die
