@@ -40,7 +40,9 @@ export PDN_TCL = $(HOOKS_DIR)/part_pdn.tcl
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Spread the cells close to the core utilization, so that no cluster runs out
+# of met1 and met2 tracks (runs/part_route.rst)
+export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/part_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
