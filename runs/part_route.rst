@@ -35,8 +35,7 @@ Run ``v2``
 Run ``v2`` (commit 7b90902, 6 threads) repeated the whole flow with ``scan_en`` left free in the flow's SDC, so that repair buffered the enable net (8,574 loads, unbuffered in ``base``) and repaired hold on the shift paths.
 At global route it had no overflow, setup WNS +0.068 ns and hold WNS +0.151 ns.
 
-Detailed routing did not converge in time.
-After two iterations the router still saw 21,379 violations, nearly all on met1:
+Detailed routing started with many violations, nearly all on met1, and took 13 iterations to clear them:
 
 .. code-block:: text
 
@@ -45,13 +44,32 @@ After two iterations the router still saw 21,379 violations, nearly all on met1:
    Metal Spacing        0   5155      0    796    186      0
    Short                0  13710      7   1394     71     12
 
-Global routing had used 58% of met1 and 63% of met2 but only 42% of met3 and met4.
-The 30% reserve on met1 was too little for the pin access that met1 also carries, and global placement at a target density of 0.60 left dense clusters beside empty areas in a core at 52% utilization (see ``corr_part_placed.png``).
+.. list-table::
+   :header-rows: 1
 
-Run ``v3``
-----------
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 7
+     - 9
+     - 11
+     - 12
+   * - Violations
+     - 35,685
+     - 21,379
+     - 20,082
+     - 3,559
+     - 465
+     - 229
+     - 95
+     - 22
+     - 4
+     - 0
 
-Run ``v3`` (commit of this record) starts again from the floorplan of ``v2`` with two changes taken from these reports:
-
-* Global placement targets a density of 0.55 instead of 0.60, closer to the core utilization, so the clusters spread.
-* Global routing reserves 50% of met1, 35% of met2 and 10% of met3 and met4, so that long wires move up to the layers with free tracks.
+Global routing had used 58% of met1 and 63% of met2 but only 42% of met3 and met4, so the 30% reserve on met1 left too little for the pin access that met1 also carries.
+While iteration 2 was still at 20,082 violations, run ``v3`` was started from the floorplan of ``v2`` with a placement density of 0.55 instead of 0.60 and a reserve of 50% on met1, 35% on met2 and 10% on met3 and met4.
+Its global route still had overflow after 14 extra iterations when ``v2`` reached zero violations, so ``v3`` was stopped and its settings were not kept.

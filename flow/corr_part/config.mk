@@ -26,7 +26,7 @@ export SYNTH_OPERATIONS_ARGS = -booth
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-export NUM_CORES ?= 8
+export NUM_CORES = 6
 export OR_SEED = 1
 
 # Floorplan
@@ -40,9 +40,7 @@ export PDN_TCL = $(HOOKS_DIR)/part_pdn.tcl
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-# Spread the cells close to the core utilization, so that no cluster runs out
-# of met1 and met2 tracks (runs/part_route.rst)
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/part_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
