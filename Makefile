@@ -169,9 +169,10 @@ signoff:
 	$(MAKE) reset-sim
 
 # Continuous integration
-# The partition flow runs beside the bench and mutant checks. The top is
-# synthesized on an abstract of the CI placement, so that its constraints are
-# judged with the partition's arcs.
+# The bench runs alone, because its 40 s limit counts simulation time, which a
+# flow beside it would stretch. The top is synthesized on an abstract of the
+# CI partition after its clock tree, so that its constraints are judged with
+# the partition's arcs.
 CI_SIGNOFF := $(ROOT)/build/signoff
 CI_ABSTRACT := $(PART_WORK)/ci_abstract
 CI_TOP_WORK := $(ROOT)/build/corr_top_ci
@@ -197,14 +198,11 @@ ci-early:
 		-D part_dir=$(CI_ABSTRACT) --out $(CI_SIGNOFF)/ci_early_top
 
 ci:
-	@echo "ci: partition flow through global placement, in the background"
 	@mkdir -p $(CI_SIGNOFF)
-	$(MAKE) ci-flow > $(CI_SIGNOFF)/ci_flow.log 2>&1 & flow=$$!; \
-	$(MAKE) ci-function; function=$$?; \
-	wait $$flow; flow_status=$$?; \
-	echo "ci: flow log follows"; tail -n 40 $(CI_SIGNOFF)/ci_flow.log; \
-	if [ $$function -ne 0 ]; then echo "ci: FAIL bench or mutants"; exit 1; fi; \
-	if [ $$flow_status -ne 0 ]; then echo "ci: FAIL partition flow or its checks"; exit 1; fi
+	@echo "ci: bench, coverage and mutants"
+	$(MAKE) ci-function
+	@echo "ci: partition flow through global placement"
+	$(MAKE) ci-flow
 	$(MAKE) ci-early
 	@echo "ci: four-state reset simulation and its failing case"
 	$(MAKE) reset-sim

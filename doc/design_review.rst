@@ -6,7 +6,7 @@ R1 to R12 come from that review and R13 to R15 from a second reading of the arch
 No fix eases a requirement.
 
 A row stays open until the test or run that covers it exists and passes.
-None of them exists yet, so every covering test or run is planned and every row is open.
+The last two columns name that test or run and its result at commit 2244ce5 or later, as listed in runs/ and in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -16,95 +16,95 @@ None of them exists yet, so every covering test or run is planned and every row 
      - Severity
      - Failing case
      - Fix
-     - Covered by (planned)
+     - Covered by
      - Status
    * - R1
      - Serious
      - The budgets named no clock reference. Counted from the die pin, the feedthrough output of ``u_part3`` sees 4.9 ns outside, about 0.6 ns of wire and about 0.9 ns of clock route to its ``clk`` pin, 6.4 ns against a 6.0 ns budget.
      - Every budget counts from the mean clock arrival at the registers of its own level. The top's tree places partition registers within 0.15 ns of the top's mean at both corners.
-     - ``make flat_timing`` on all four instances at ss and ff, with the port path report and the clock arrival spread at partition registers
+     - Flat timing of all four instances at ss and ff with the clock arrival spread. Not written yet. The placed top reports each instance's port groups on the partition abstract (``make top-timing``, every group met at ss and ff)
      - Open
    * - R2
      - Serious
      - Each pair of first budgets used the whole cycle. Two neighbours at 5.848 ns inside took 11.696 of 11.848 ns, leaving 0.15 ns for the channel, skew between levels and 0.18 ns of OCV. Hold had minimums of 0 ns on both sides.
      - Feedthrough 6.2 ns each side (5.65 ns inside). South ports 7.0 ns in the partition, with the top's own side held to 6.7 ns. Minimum delays of -0.2 ns on every input and output.
-     - ``make flat_timing``, setup at ss and hold at ff on every port path of all four instances, and the rebudget record
+     - Flat timing and the rebudget record, not made yet. Placed top port groups met at ss and ff on the abstract
      - Open
    * - R3
      - Serious
      - Copy B was a translated copy of copy A. ``u_part0`` read every table from a south-facing port 0 and ``u_part3`` from none, and the route from ``u_bds_b`` port 0 to ``u_part2`` was 1.6 to 1.95 mm, longer than the south budget allows.
      - Copy B is placed MY and its ports serve the mirrored partitions (port 0 ``u_part3``, port 1 ``u_part2``). All four table contexts are timed.
-     - ``make flat_timing`` on every table port of all four instances, and ``make floorplan_rules`` for macro orientation
+     - ``make check-floorplan`` with the placed top (order and MY orientation pass). All four table contexts are timed at the placed top on the abstract (worst table group +6.21 ns at ss). Flat timing not made yet
      - Open
    * - R4
      - Serious
      - The SRAM Liberty view is typical only. Typical plus 10% does not model ss at 1.60 V and 100 C, where sky130hd cells are 1.7 to 2 times slower, on the half-cycle read data path.
      - At ss the SRAM arcs are derated by the cells' ss to tt ratio (about 2) and the results are marked as estimates. The half cycle still leaves about 4 ns. A capture one edge later is the fallback.
-     - ``make flat_timing`` at ss on every SRAM read data path with that derate, reported as an estimate
+     - ``make top-timing``: every SRAM read data path at ss with the 2.2 late derate, +4.30 ns of slack after placement, marked as an estimate. Flat timing not made yet
      - Open
    * - R5
      - Serious
      - The channel clock gate followed only the channel enable, which resets to 0, while the channel flops reset synchronously, so gated flops kept X through reset. A channel disabled between a table request and its response never took the response and stayed pending.
      - The gate is open during reset and while a table read or a record of the channel is pending. A channel starts at the first epoch tick after its streams hold their first words.
-     - ``make reset_sim`` with every channel disabled, and ``+test=disable_read``
-     - Open
+     - ``make reset-sim`` (every channel disabled, no control output unknown for 400 cycles, passes) and ``+test=disable`` (passes)
+     - Closed
    * - R6
      - Serious
      - The BeiDou index jumps 14 places at each code period. For p of 1 to 11 it goes from word 319 to word 0, but a stream that prefetched the next word in order held word 320. The t + w stream fails in the same way when (p + w) mod 10,243 is 1 to 11.
      - The next word follows the index sequence through the wrap and the restart, from a start index set by configuration. Configuration also sets the starting overlay and secondary bit.
-     - ``+test=bds_wrap`` with p and (p + w) mod 10,243 in 1 to 11, and ``+test=tables`` with chips checked against values typed in from the signal documents
+     - ``+test=beidou_wrap`` and ``+test=tables`` (pass). Only GPS chips are typed in from the signal documents (signoff/pending, bds_icd_chips)
      - Open
    * - R7
      - Serious
      - The feedthrough stage was reset with the correlator, but the snapshot bus has no ready. A reset during a snapshot lost up to four beats in flight and every beat during the reset, and the sender could not tell.
      - The feedthrough stage has no reset and passes beats during the correlator's reset.
-     - ``+test=reset_mid``, with every beat checked at the east port
-     - Open
+     - Every run checks every snapshot beat at the east port, also across the resets of ``+test=reset`` and ``+test=reset_min`` (pass)
+     - Closed
    * - R8
      - Serious
      - Packets had no framing across a reset. A BeiDou table load cut after word 100 resumed at word 101, which the router decoded as a header and used to write arbitrary registers. A cut measurement packet made the sink read the next header as data.
      - ``cfg_first`` and ``meas_first`` mark header words. After reset the router drops words until it sees a header, and a packet cut by reset is dropped whole.
-     - ``+test=reset_mid`` with resets inside a configuration and a measurement packet, and ``+test=reset_min`` with an access in the first cycle after reset
-     - Open
+     - ``+test=reset`` with a reset in a configuration packet and a measurement packet, and ``+test=reset_min`` with a header accepted in the first cycle after each reset (pass)
+     - Closed
    * - R9
      - Minor
      - A die of 3,450 x 1,250 um left 11 um beside the outer SRAMs, whose ports need registers there, and was shorter than the 446.5 um secondary table with its channels.
      - The die is about 3,650 x 1,300 um, replaced by the first synthesis.
-     - ``make floorplan_rules`` on the placed top
-     - Open
+     - ``make check-floorplan`` with the placed top, die 4,232.92 um x 1,648.32 um from the measured partition (runs/top_place.rst)
+     - Closed
    * - R10
      - Minor
      - The 3-bit last word lets a stream request word 0 only on leaving word 319, shortly before the early tap needs it. With five channels, 20 streams can queue for about 100 cycles.
      - The specification derives the highest code rate with five channels and the short last word, and the bench stays at or below it. Superseded in its figure by R14.
-     - ``+test=max_rate``
+     - ``+test=beidou_wrap`` at a CODE_FREQ of 2^26 with four channels a partition (passes). Five channels cannot be run (signoff/pending, max_rate_five_channels)
      - Open
    * - R11
      - Minor
      - With ``meas_ready`` held low, credits ran out inside a record and the next dump overwrote the dump record being sent, mixing two dumps in one packet.
      - A dump that finds the dump record unsent is not copied. It is counted and the count goes out in the next dump packet.
-     - ``+test=meas_blocked`` with ``meas_ready`` low across two dumps
-     - Open
+     - ``+test=backpressure`` with ``meas_ready`` low across two dumps (passes)
+     - Closed
    * - R12
      - Minor
      - The partition's ``rst_n`` input had no budget, so the CI flow would fail it as an unconstrained endpoint.
      - ``rst_n`` takes the budget of the samples.
-     - ``make ci`` through global placement, with no unconstrained endpoint
-     - Open
+     - ``make ci``, flow checks after global placement with no unconstrained endpoint in either mode (pass)
+     - Closed
    * - R13
      - Serious
      - The secondary index was given a jump of 1,807 at each restart. Bit 1,799 reads s + 1,799 and bit 0 must read s again, so a step of 1,807 lands on s - 1 and slips the BeiDou pilot's secondary code by one bit at every restart.
      - The step is 1,808 (3,607 - 1,799). The chips on both sides of each restart are checked against (j + p - 1) mod 3,607 as j returns to 0.
-     - ``+test=bds_wrap`` with a secondary restart at bit 1,799
-     - Open
+     - ``+test=beidou_wrap`` with a secondary restart at bit 1,799, checked against the code definition (passes)
+     - Closed
    * - R14
      - Serious
      - The prefetch bound assumed the 3-bit last word was the shortest. Truncation can leave one bit of it in use (p = 10,000 and w = 243 restart the second pilot stream at index 10,242), which gives a deadline of 1.75 chips, less than the 3-bit bound, so the code rate allowed by R10 makes a stream late.
      - The highest code rate is a CODE_FREQ of 2^26 (112 cycles of deadline against 106 of service with five channels), and the bench never runs above it.
-     - ``+test=max_rate`` with CHANNELS = 5 and a stream entering a one-chip word last in the round robin
+     - ``+test=beidou_wrap`` with p = 10,000 and w = 243 at 2^26 and four channels (passes). Five channels cannot be run (signoff/pending, max_rate_five_channels)
      - Open
    * - R15
      - Serious
      - Phase records had no rule for a blocked ``meas_`` port and carried no epoch number. With ``meas_ready`` low across two ticks, a new phase record could overwrite one being sent, and a receiver could not tell which epoch a phase belonged to after a loss.
      - At the tick the epoch number and both phases are captured together. If the previous phase record is unsent, the old one is kept, the new one is dropped and the drop count goes out in the next phase packet.
-     - ``+test=meas_blocked`` with ``meas_ready`` low across two epoch ticks
-     - Open
+     - ``+test=backpressure`` with ``meas_ready`` low across the ticks k - 1 to k + 1, checked exactly (passes)
+     - Closed

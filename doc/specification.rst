@@ -652,26 +652,31 @@ It is written from the specification, not from the RTL.
 
    * - Run
      - What it checks
+   * - ``+test=codes``
+     - GPS L1C PRN 1 chips against values typed in from the GPS L1C interface specification, and the model's Weil codes of both systems
    * - ``+test=workload``
-     - Sustained traffic on all 16 channels. Prints ``FIGURE channel_samples_per_cycle`` and gives the activity for power
+     - Sustained traffic on all 16 channels, GPS and BeiDou mixed, at the nominal code rate with ``meas_ready`` high. Prints ``FIGURE channel_samples_per_cycle`` from the sample counts of the dump packets and gives the activity for power. The GPS channels cross the overlay restart at bit 1,799
    * - ``+test=tables``
-     - Loads all three tables and checks chips of both systems against values typed in from the signal documents
-   * - ``+test=reset_mid``
-     - Reset in the middle of a configuration packet, a measurement packet, a table read and a stream of snapshot beats, and an access in the first cycle after reset
-   * - ``+test=reset_min``
-     - ``rst_n`` low across exactly two edges, from a random start state, alone and in each cycle of a table read and of a credit return
-   * - ``+test=meas_blocked``
-     - ``meas_ready`` low across two dumps and two epoch ticks, with the kept records, counts and epoch numbers checked
+     - Loads of all three tables, reads of every copy and port, and chips of both systems
+   * - ``+test=config``
+     - Register writes to running channels, a header word inside a packet taken as data, words before the first header dropped, and 640 words past the end of each table ignored
+   * - ``+test=reset``
+     - A reset alone in mid-traffic that cuts a configuration packet and a measurement packet, snapshot beats across it, the rest of the cut packet and a word shaped like a header dropped after it, and an access in the first cycle after it
+   * - ``+test=reset_min +seed=7``
+     - ``rst_n`` low across exactly two edges from random start points, four times, with a header accepted in the first cycle after each reset
+   * - ``+test=backpressure``
+     - ``meas_ready`` low across two dumps and across the epoch ticks k - 1 to k + 1, with the kept records, drop counts and epoch numbers checked
    * - ``+test=saturation``
-     - Sums driven past either limit, with saturation and overflow flags checked
-   * - ``+test=bds_wrap``
-     - BeiDou codes with p and (p + w) mod 10,243 in 1 to 11, and a secondary restart at bit 1,799, with the chips on both sides of each restart checked against (j + p - 1) mod 3,607 as j returns to 0
-   * - ``+test=disable_read``
-     - A channel disabled between a table request and its response, then enabled again
-   * - ``+test=max_rate``
-     - CODE_FREQ of 2^26 with CHANNELS = 5, every primary stream of a partition crossing a word together and one entering a one-chip word last in the round robin, with no late flag set
+     - All eight sums of eight channels driven past both limits, with the saturated values and overflow flags checked, and the overlay restart
+   * - ``+test=beidou_wrap``
+     - BeiDou codes with p and (p + w) mod 10,243 in 1 to 11, a stream that restarts at index 10,242 (p = 10,000, w = 243) at a CODE_FREQ of 2^26, and a secondary restart at bit 1,799, with the chips on both sides checked against (j + p - 1) mod 3,607 as j returns to 0
+   * - ``+test=disable``
+     - Channels disabled between a table request and its response and enabled again, and channels enabled in the last samples before a tick
 
-The project's own make targets cover flat timing of the four partitions in the top at both corners with the port paths of all four instances against the partition budget (``make flat_timing``), the four-state reset simulation in Icarus (``make reset_sim``), the scan shift simulation through every chain (``make scan_sim``), the floorplan and scan rule script (``make floorplan_rules``) and the CI flow through global placement of the partition (``make ci``).
+The bench cannot set ``CHANNELS``, so the highest code rate is run with four channels a partition, not five.
+
+The project's own make targets cover the floorplan and scan rules (``make check-floorplan``), the scan shift simulation through every chain (``make scan-sim``), the four-state reset simulation in Icarus (``make reset-sim``), placed timing (``make part-timing`` and ``make top-timing``) and the checks of CI (``make ci``).
+Flat timing of the four partitions in the top is not written yet.
 Each level is judged by the sign-off tool ``signoff``.
 
 Freeze

@@ -7,6 +7,12 @@ synth = "build/corr_part/results/sky130hd/corr_part/base/1_2_yosys.v"
 odb = "build/corr_part/results/sky130hd/corr_part/base/6_final.odb"
 gds = "build/corr_part/results/sky130hd/corr_part/base/6_final.gds"
 
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_part_func.sdc"]

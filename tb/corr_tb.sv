@@ -10,6 +10,10 @@ module corr_tb;
   localparam bit [31:0] NOMINAL_RATE = 32'd53687091;
   localparam bit [31:0] TOP_RATE = 32'h0400_0000;
 
+  // A channel reads eight primary words through one port, one request in flight and
+  // at least four cycles each, so it cannot start at a tick fewer samples after its enable
+  localparam int FETCH_MIN = 32;
+
   // Design ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -117,6 +121,7 @@ module corr_tb;
   int packet_reset_count;
   int packets_checked = 0;
   int cut_packets = 0;
+  int first_cycle_words = 0;
 
   // Snapshot feedthrough
   bit [144:0] snap_history[$];
@@ -227,6 +232,12 @@ module corr_tb;
     $display("reset: rst_n low across %0d rising edges", edges);
   endtask
 
+  // Wait until the reset has taken cfg_ready low, so that a packet queued now is presented
+  // from the first cycle after the reset
+  task automatic wait_in_reset();
+    while (ready_seen) @(posedge clk);
+  endtask
+
   task automatic wait_out_of_reset();
     do @(posedge clk); while (!(ready_seen && cfg_ready === 1'b1));
   endtask
@@ -262,6 +273,10 @@ module corr_tb;
     cfg_data = word[31:0];
     if (cfg_ready === 1'b1) begin
       void'(cfg_queue.pop_front());
+      if (released && sample == 0) begin
+        first_cycle_words++;
+        $display("reset: word %09h accepted in the first cycle after reset", word[32:0]);
+      end
       accept_word(word[32], word[31:0]);
     end
   endtask
@@ -497,6 +512,9 @@ module corr_tb;
         fail($sformatf("%s before the channel's first phase packet", name));
         return;
       end
+      if (time_sample == first_tick && first_tick - s.enable_sample < FETCH_MIN)
+        fail($sformatf("channel %0d started at epoch %0d, %0d samples after enable, before its words could arrive",
+                       index, epoch, first_tick - s.enable_sample));
       if (time_sample != first_tick) begin
         if (first_tick - s.enable_sample >= 200)
           fail($sformatf("channel %0d started at epoch %0d, expected %0d (enabled %0d samples before)",
@@ -545,12 +563,18 @@ module corr_tb;
       if (words[i] != expected.words[i - 1])
         fail($sformatf("%s word %0d is %08h, expected %08h", name, i, words[i], expected.words[i - 1]));
 
+    s.log_kinds.push_back(kind);
+    s.log_samples.push_back(time_sample);
+    s.log_lost.push_back(lost);
+    s.log_arrivals.push_back(sample);
+
     if (kind == 1) begin
       s.dumps_seen++;
       s.lost_total += lost;
       s.overflow_seen |= header[7:0];
       s.dump_ends.push_back(time_sample);
       s.dump_counts.push_back(int'(words[1][23:0]));
+      for (int i = 0; i < 8; i++) s.last_sums[i] = words[3 + i];
     end else begin
       s.phases_seen++;
       s.dropped_total += lost;
@@ -735,7 +759,11 @@ module corr_tb;
     bring_up(4000);
   endtask
 
-  // All 16 channels at the nominal code rate, with aligned dumps for the throughput figure
+  // All 16 channels at the nominal code rate, with aligned dumps for the throughput figure.
+  // Every channel crosses its code period end at bit 1,799 in its first interval. In the GPS
+  // channels bits 10 and 9 of the state at bit 1,799 are equal and bit 10 of the bit 0 state
+  // is the opposite, so an overlay that is shifted or held instead of reloaded shows in the
+  // pilot sums.
   task automatic run_workload();
     channel_setup_t setups[CHANNELS];
     bit [31:0] code_phase = $urandom;
@@ -749,6 +777,10 @@ module corr_tb;
       bit beidou = c % 2;
       setups[c] = c < 2 ? prn1_setup(beidou, NOMINAL_RATE) : random_setup(beidou, NOMINAL_RATE);
       setups[c].code_phase = code_phase;
+      setups[c].chip_start = $urandom_range(CODE_CHIPS - 900, CODE_CHIPS - 100);
+      setups[c].period = SEC_BITS - 1;
+      setups[c].overlay_state[10] = setups[c].overlay_state[9];
+      setups[c].overlay_init[10] = ~setups[c].overlay_state[9];
       start_channel(c, setups[c]);
     end
     wait_cfg_done();
@@ -836,6 +868,7 @@ module corr_tb;
   task automatic run_reset();
     channel_setup_t setups[CHANNELS];
     bit [CHANNELS-1:0] mask = 16'h0F0F;
+    int rest;
     watchdog_cycles = 160000;
     bring_up(1500);
     wait_epoch_start(20);
@@ -860,8 +893,16 @@ module corr_tb;
       apply_reset(6, 0.4);
     join_none
     @(negedge rst_n);
-    repeat (3) @(posedge clk);
-    cfg_queue.delete();
+    wait_in_reset();
+
+    // Present the rest of the cut table packet and a data word shaped like a header that
+    // enables channel 4, all of which the router must drop after the reset
+    rest = 0;
+    while (rest < cfg_queue.size() && !cfg_queue[rest][32]) rest++;
+    while (cfg_queue.size() > rest) void'(cfg_queue.pop_back());
+    $display("run: %0d words of the cut table packet follow the reset", cfg_queue.size());
+    cfg_queue.push_back({2'b00, 4'd1, 3'd0, 10'(CONTROL), 5'd0, 10'd1});
+    cfg_queue.push_back({2'b00, 32'h13});
     set_epoch_length(1200);
     wait_out_of_reset();
     meas_mode = 1;
@@ -879,6 +920,7 @@ module corr_tb;
     repeat (500) @(posedge clk);
     check_drained(400);
     if (cut_packets == 0) fail("no measurement packet was cut by the reset");
+    if (first_cycle_words == 0) fail("no word was accepted in the first cycle after the reset");
   endtask
 
   // Resets of minimum length at random points, the last one before a checked workload
@@ -897,8 +939,9 @@ module corr_tb;
 
     for (int round = 0; round < 3; round++) begin
       bit [CHANNELS-1:0] mask = 16'($urandom) | 16'h0101;
-      wait_out_of_reset();
+      wait_in_reset();
       set_epoch_length(1000 + $urandom_range(2000));
+      wait_out_of_reset();
       load_tables(gps_image, bds_image, sec_image);
       wait_cfg_done();
       for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
@@ -912,9 +955,10 @@ module corr_tb;
       apply_reset(2, real'($urandom_range(5, 95)) / 100.0);
     end
 
-    wait_out_of_reset();
+    wait_in_reset();
     meas_mode = 0;
     set_epoch_length(1000 + $urandom_range(2000));
+    wait_out_of_reset();
     wait_cfg_done();
     wait_epoch_start(20);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -925,7 +969,29 @@ module corr_tb;
     wait_dumps('1, 1);
     repeat (500) @(posedge clk);
     check_drained(400);
+    if (first_cycle_words < 4)
+      fail($sformatf("only %0d of 4 resets had a word accepted in their first cycle", first_cycle_words));
   endtask
+
+  // Compare the phase packets of ticks k - 1 to k + 2 with the ones expected, given as a mask
+  // of the ticks whose records must arrive. A tick after a dropped one reports one drop.
+  function automatic void check_phase_window(int channel, longint first_tick, bit [3:0] expected);
+    channel_session s = current_session(channel);
+    for (int t = 0; t < 4; t++) begin
+      longint tick = first_tick + 200 * t;
+      int found = -1;
+      int lost = t > 0 && !expected[t - 1] ? 1 : 0;
+      foreach (s.log_kinds[i]) if (s.log_kinds[i] == 2 && s.log_samples[i] == tick) found = i;
+      if (expected[t] && found < 0)
+        fail($sformatf("channel %0d: no phase packet for the tick at sample %0d", channel, tick));
+      else if (!expected[t] && found >= 0)
+        fail($sformatf("channel %0d: phase packet for the tick at sample %0d, which must be dropped", channel, tick));
+      else if (found >= 0 && s.log_lost[found] != lost)
+        fail($sformatf("channel %0d: phase packet for the tick at sample %0d reports %0d dropped, expected %0d",
+                       channel, tick, s.log_lost[found], lost));
+    end
+    $display("backpressure: channel %0d phase packets of ticks k - 1 to k + 2 as expected (%04b)", channel, expected);
+  endfunction
 
   // meas_ready low across two dumps and many epoch ticks, with register writes on running channels
   task automatic run_backpressure();
@@ -933,6 +999,9 @@ module corr_tb;
     channel_setup_t setups[CHANNELS];
     bit [31:0] data[$];
     longint first;
+    longint tick;
+    longint low_sample;
+    longint high_sample;
     int lost = 0;
     int dropped = 0;
     watchdog_cycles = 240000;
@@ -948,6 +1017,18 @@ module corr_tb;
     wait_cfg_done();
     wait_started(mask);
     first = current_session(0).first_sample();
+
+    // Hold the sink off across ticks k - 1, k and k + 1. The records of tick k - 1 take the
+    // 16 credits of partitions 0 and 3, so each of their channels keeps its record of tick k,
+    // drops that of tick k + 1 and reports the drop in the record of tick k + 2.
+    wait_sample(first + 10000);
+    wait_epoch_start(200 - 30);
+    tick = epochs.next_start(sample + 1);
+    meas_mode = 2;
+    wait_sample(tick + 2 * 200 + 100);
+    meas_mode = 0;
+    wait_sample(tick + 3 * 200 + 150);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) check_phase_window(c, tick, c / 4 == 2 ? 4'b1111 : 4'b1011);
 
     // Change the frequencies mid-interval and try the locked registers
     wait_sample(first + 30000);
@@ -965,13 +1046,34 @@ module corr_tb;
     // Hold the sink off across two dumps
     wait_sample(first + 60000);
     meas_mode = 2;
+    low_sample = sample;
     $display("run: meas_ready low from sample %0d", sample);
     wait_sample(first + 2 * 65472 + 4000);
     meas_mode = 0;
+    high_sample = sample;
     $display("run: meas_ready high from sample %0d", sample);
     wait_dumps(mask, 2);
     repeat (2000) @(posedge clk);
     check_drained(1500);
+
+    // The records kept are the first ones made after the credits ran out, and every loss is
+    // reported by a record made after the sink took words again
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+      channel_session s = current_session(c);
+      bit kept_dump = 1'b0;
+      foreach (s.log_kinds[i]) begin
+        if (s.log_samples[i] > low_sample && s.log_samples[i] < high_sample) begin
+          if (s.log_kinds[i] == 1) kept_dump = 1'b1;
+          if (s.log_kinds[i] == 2 && s.log_samples[i] > low_sample + 8 * 230)
+            fail($sformatf("channel %0d sent the phase record of sample %0d, made long after meas_ready fell at %0d",
+                           c, s.log_samples[i], low_sample));
+        end
+        if (s.log_arrivals[i] >= high_sample && s.log_lost[i] > 0 && s.log_samples[i] < high_sample)
+          fail($sformatf("channel %0d reports %0d records lost in the record of sample %0d, made while meas_ready was low",
+                         c, s.log_lost[i], s.log_samples[i]));
+      end
+      if (!kept_dump) fail($sformatf("channel %0d kept no dump made while meas_ready was low", c));
+    end
     for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
       lost += current_session(c).lost_total;
       dropped += current_session(c).dropped_total;
@@ -984,8 +1086,9 @@ module corr_tb;
   // Writes that must change nothing, and a header inside a packet taken as data
   task automatic run_config();
     bit [CHANNELS-1:0] mask = 16'h0F0F;
+    int tables[3] = '{6, 4, 5};
     channel_setup_t setups[CHANNELS];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     bring_up(2000);
     send_packet(9, 0, CONTROL, '{32'h13});
     send_packet(2, 6, CONTROL, '{32'h13});
@@ -1004,31 +1107,86 @@ module corr_tb;
     wait_cfg_done();
     repeat (5 * 2000 + 1000) @(posedge clk);
     check_drained(400);
+
+    // Start every channel while words past the end of the table that it reads stream in, for
+    // each table in turn. Those words are ignored, so they must hold up no read, and a channel
+    // enabled more than 300 samples ahead of a tick must start at it.
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) disable_channel(c);
+    foreach (tables[t]) begin
+      int words = tables[t] == 4 ? gps_image.words.size() : tables[t] == 5 ? bds_image.words.size() : sec_image.words.size();
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (t > 0) disable_channel(c);
+        setups[c] = random_setup(tables[t] != 4, TOP_RATE);
+        configure_channel(c, setups[c]);
+      end
+      wait_cfg_done();
+      wait_epoch_start(2000 - 360);
+      for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
+      repeat (40) begin
+        bit [31:0] data[$];
+        repeat (16) data.push_back($urandom);
+        send_packet(tables[t], 0, words, data);
+      end
+      $display("config: 16 channels enabled with 640 words past the end of table %0d queued behind", tables[t]);
+      wait_cfg_done();
+      wait_started('1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_session s = current_session(c);
+        longint tick = epochs.next_start(s.enable_sample + 1);
+        if (s.first_sample() != tick)
+          fail($sformatf("channel %0d enabled %0d samples before a tick did not start at it", c, tick - s.enable_sample));
+      end
+    end
+    repeat (500) @(posedge clk);
+    check_drained(400);
   endtask
 
-  // Samples that follow the subcarrier, so the prompt sums saturate within one long interval
+  // Samples that follow the subcarrier, so that sums saturate within one ten-period interval.
+  // The odd channels of partitions 0 and 1 align the prompt tap with the samples and those of
+  // partitions 2 and 3 the early tap, whose late tap then saturates at the other sign. The
+  // carrier phase picks I or Q at either sign, and the overlay bit inverts the pilot taps in
+  // partitions 0 and 2, so every sum reaches both limits in some channel. Each channel crosses
+  // the overlay restart at bit 1,799 thirty chips before the dump, after every sum has
+  // saturated. Bits 10 and 9 of the state at bit 1,799 are equal and bit 10 of the bit 0 state
+  // is the opposite, so the pilot sums then leave their limits only if the overlay is reloaded.
   task automatic run_saturation();
     bit [31:0] rate = 32'd46684427;
-    bit [CHANNELS-1:0] mask = 16'h0007;
+    bit [31:0] carrier_phase[4] = '{32'h0000_0000, 32'h8000_0000, 32'hE000_0000, 32'h6000_0000};
+    bit [CHANNELS-1:0] mask = 16'hAAAA;
     channel_setup_t setups[CHANNELS];
+    int limits[CHANNELS][8];
     longint start;
     watchdog_cycles = 1000000;
     bring_up(2000);
     wait_epoch_start(20);
     start = epochs.next_start(sample + 1);
-    for (int c = 0; c < 3; c++) begin
-      setups[c] = random_setup(c == 2 ? 1'b0 : 1'b1, rate);
+
+    // Set up the channels and note the limit that each saturating sum must hold
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+      int component = (c / 4) % 2;
+      int sign = (c / 2) % 2 ? -1 : 1;
+      bit early = c / 8 == 1;
+      bit overlay = (c / 4) % 2 == 0;
+      int pilot_sign = overlay ? -sign : sign;
+      setups[c] = random_setup(1'b0, rate);
       setups[c].dump = 10;
       setups[c].carrier_freq = 0;
-      setups[c].carrier_phase = c == 1 ? 32'h8000_0000 : 32'h0;
-      setups[c].code_phase = 32'h0;
-      setups[c].chip_start = 100;
+      setups[c].carrier_phase = carrier_phase[2 * component + (sign < 0)];
+      setups[c].code_phase = early ? 32'hC000_0000 : 32'h0;
+      setups[c].chip_start = 30;
       setups[c].pilot_w = 0;
       setups[c].data_w = 0;
-      setups[c].secondary_w = 0;
-      setups[c].overlay_taps = 0;
-      setups[c].overlay_init = 0;
-      setups[c].overlay_state = 0;
+      setups[c].period = SEC_BITS - 1;
+      setups[c].overlay_state = {overlay, overlay, 9'($urandom)};
+      setups[c].overlay_init = {~overlay, 10'($urandom)};
+      foreach (limits[c][i]) limits[c][i] = 0;
+      if (early) begin
+        limits[c][component] = pilot_sign;
+        limits[c][4 + component] = -pilot_sign;
+      end else begin
+        limits[c][2 + component] = pilot_sign;
+        limits[c][6 + component] = sign;
+      end
       start_channel(c, setups[c]);
     end
     source.follow_start = start;
@@ -1040,18 +1198,42 @@ module corr_tb;
     wait_dumps(mask, 1);
     repeat (500) @(posedge clk);
     check_drained(400);
-    for (int c = 0; c < 3; c++)
-      if (current_session(c).overflow_seen != 8'h44)
-        fail($sformatf("channel %0d overflow flags %02h, expected 44", c, current_session(c).overflow_seen));
+
+    // Compare the data sums with their limits, and check that the pilot sums left theirs by
+    // less than the 30 chips after the restart can take
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
+      channel_session s = current_session(c);
+      bit [7:0] flags = '0;
+      for (int i = 0; i < 8; i++) begin
+        int limit = limits[c][i] > 0 ? SUM_MAX : SUM_MIN;
+        int distance = limits[c][i] > 0 ? limit - int'(s.last_sums[i]) : int'(s.last_sums[i]) - limit;
+        if (limits[c][i] == 0) continue;
+        flags[i] = 1'b1;
+        if (i >= 6 && distance != 0)
+          fail($sformatf("channel %0d sum %0d is %08h, expected the limit %08h", c, i, s.last_sums[i], limit));
+        if (i < 6 && (distance <= 0 || distance > 30 * 93 * 18))
+          fail($sformatf("channel %0d sum %0d is %08h, not within 30 chips of the limit %08h", c, i, s.last_sums[i], limit));
+      end
+      if (s.overflow_seen != flags)
+        fail($sformatf("channel %0d overflow flags %02h, expected %02h", c, s.overflow_seen, flags));
+      $display("saturation: channel %0d flags %02h, sums %08h %08h %08h %08h %08h %08h %08h %08h", c, s.overflow_seen,
+               s.last_sums[0], s.last_sums[1], s.last_sums[2], s.last_sums[3],
+               s.last_sums[4], s.last_sums[5], s.last_sums[6], s.last_sums[7]);
+    end
   endtask
 
   // BeiDou streams that wrap or restart at the code period end, all at the highest code rate
-  // and crossing together. Pilots take p in 1 to 11 and (p + w) mod N in 1 to 11, so their
-  // next word is word 0. Data codes take p = 12 or 10,243, so they leave the one-chip use of
-  // word 320 at that sample or the next.
+  // and with one code phase, so the streams of a partition change word at the same carry.
+  // Channel k of partition k takes the pilot code p = 10,000 and w = 243, whose second stream
+  // restarts at index 10,242 and needs word 0 one chip later. The other pilots take p and
+  // (p + w) mod N in 1 to 11, so their next word is word 0. Data codes take p = 12 or 10,243,
+  // so they enter or leave a one-chip use of word 320 at the restart, and the second data
+  // stream of an even channel restarts in the first 14 bits of a word, so it changes word too.
+  // Each secondary code is picked so that its bit 0 differs from the bits one index either
+  // side and from the bits of a period that does not restart.
   task automatic run_beidou_wrap();
-    int pilot_p[16] = '{1, 2, 5, 11, 1, 3, 7, 10, 8, 9, 4, 6, 11, 2, 3, 5};
-    int pilot_end[16] = '{11, 1, 5, 3, 7, 2, 9, 1, 7, 4, 10, 6, 8, 3, 11, 2};
+    int pilot_p[16] = '{0, 2, 5, 11, 1, 0, 7, 10, 8, 9, 0, 6, 4, 2, 3, 0};
+    int pilot_end[16] = '{0, 1, 3, 5, 7, 0, 9, 2, 10, 4, 0, 8, 6, 3, 11, 0};
     int secondary_p[16] = '{1808, 1802, 1, 2, 1809, 1807, 3607, 3606, 900, 1800, 1810, 5, 1808, 1803, 17, 2000};
     channel_setup_t setups[CHANNELS];
     bit [31:0] code_phase = $urandom;
@@ -1059,17 +1241,39 @@ module corr_tb;
     bring_up(4000);
     wait_epoch_start(20);
     for (int c = 0; c < CHANNELS; c++) begin
+      int first;
+      bit restart_bit;
       setups[c] = random_setup(1'b1, TOP_RATE);
       setups[c].code_phase = code_phase;
       setups[c].chip_start = CODE_CHIPS - 80;
-      setups[c].pilot_p = pilot_p[c];
-      setups[c].pilot_w = wrap(pilot_end[c] - pilot_p[c], BDS_LENGTH);
-      if (setups[c].pilot_w == 0) setups[c].pilot_w = BDS_LENGTH - 1;
+      if (c % 4 == c / 4) begin
+        setups[c].pilot_p = 10000;
+        setups[c].pilot_w = 243;
+      end else begin
+        setups[c].pilot_p = pilot_p[c];
+        setups[c].pilot_w = wrap(pilot_end[c] - pilot_p[c], BDS_LENGTH);
+      end
       setups[c].data_p = c % 2 ? 12 : BDS_LENGTH;
-      setups[c].data_w = c % 2 ? BDS_LENGTH - 12 : 21 + 32 * c;
+      setups[c].data_w = c % 2 ? BDS_LENGTH - 12 : 32 * c + 1 + c / 2;
+
+      // Pick w so that a wrong secondary index at the restart shows in the pilot sums
       setups[c].period = SEC_BITS - 1;
       setups[c].secondary_p = secondary_p[c];
       setups[c].secondary_w = c % 3 == 0 ? SEC_LENGTH - 1 : $urandom_range(1, SEC_LENGTH - 1);
+      first = secondary_start_index(0, setups[c].secondary_p);
+      forever begin
+        int w = setups[c].secondary_w;
+        restart_bit = weil(sec_table, first, w);
+        if (restart_bit != weil(sec_table, first - 1, w) && restart_bit != weil(sec_table, first + 1, w) &&
+            restart_bit != weil(sec_table, first + SEC_BITS - 1, w) && restart_bit != weil(sec_table, first + SEC_BITS, w))
+          break;
+        setups[c].secondary_w = setups[c].secondary_w % (SEC_LENGTH - 1) + 1;
+      end
+      $display("beidou_wrap: channel %0d pilot p %0d w %0d, secondary p %0d w %0d, bit 1799 at %0d is %0d, bit 0 at %0d is %0d",
+               c, setups[c].pilot_p, setups[c].pilot_w, setups[c].secondary_p, setups[c].secondary_w,
+               secondary_start_index(SEC_BITS - 1, setups[c].secondary_p),
+               secondary_bit(sec_table, SEC_BITS - 1, setups[c].secondary_w, setups[c].secondary_p),
+               first, restart_bit);
       start_channel(c, setups[c]);
     end
     wait_cfg_done();
@@ -1078,12 +1282,15 @@ module corr_tb;
     check_drained(400);
   endtask
 
-  // Channels disabled while their first reads are in flight, and once while running
+  // Channels disabled while their first reads are in flight, and once while running. They are
+  // enabled again in the last 40 samples before a tick, which finds them still reading, so they
+  // must neither start nor record a phase until the tick after it.
   task automatic run_disable();
+    int epoch_samples = 4000;
     channel_setup_t setups[CHANNELS];
     longint first;
     watchdog_cycles = 130000;
-    bring_up(4000);
+    bring_up(epoch_samples);
     wait_epoch_start(20);
     for (int c = 0; c < CHANNELS; c++) begin
       setups[c] = random_setup(c % 2, TOP_RATE);
@@ -1094,14 +1301,17 @@ module corr_tb;
     end
     wait_cfg_done();
     repeat (400) @(posedge clk);
-    wait_epoch_start(20);
+    wait_epoch_start(epoch_samples - 40);
     for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
     wait_cfg_done();
     wait_started('1);
+    for (int c = 0; c < CHANNELS; c++)
+      $display("disable: channel %0d enabled %0d samples before a tick", c,
+               epochs.next_start(current_session(c).enable_sample + 1) - current_session(c).enable_sample);
 
     // Stop four running channels between epoch ticks, rewrite their phases and start them again
     first = current_session(0).first_sample();
-    wait_sample(first + 21500);
+    wait_sample(first + 5500);
     for (int c = 0; c < 4; c++) begin
       disable_channel(c);
       send_idle(3 * c);

@@ -70,6 +70,13 @@ package corr_tb_pkg;
     bit [7:0] overflow_seen;
     longint dump_ends[$];
     int dump_counts[$];
+    bit [31:0] last_sums[8];
+
+    // Packets in arrival order
+    int log_kinds[$];
+    longint log_samples[$];
+    int log_lost[$];
+    longint log_arrivals[$];
 
     function bit holds(longint sample);
       return sample > enable_sample && (stop_sample < 0 || sample < stop_sample);
