@@ -138,8 +138,6 @@ ci-flow:
 		openroad -no_splash -exit -threads 6 $(ROOT)/flow/scripts/ci_checks.tcl \
 			2>&1 | tee $(CI_LOGS)/ci_checks_$$mode.log || exit 1; \
 	done
-	@echo "CI checks: floorplan and scan rules"
-	$(MAKE) PART_VARIANT=ci CHECK_PLACED=3_3_place_gp.odb check-floorplan
 
 # Top level
 -include $(ROOT)/flow/corr_top/top.mk
@@ -189,6 +187,8 @@ ci-early:
 	signoff run signoff/corr_part.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out $(CI_SIGNOFF)/ci_early_part
 	@echo "ci: partition clock tree, for the abstract that the top's early check reads"
 	$(MAKE) PART_VARIANT=ci part-place > $(CI_LOGS)/ci_place.log 2>&1 || (tail -n 30 $(CI_LOGS)/ci_place.log; exit 1)
+	@echo "ci: floorplan and scan rules on the legalized placement"
+	$(MAKE) PART_VARIANT=ci CHECK_PLACED=3_place.odb check-floorplan
 	$(MAKE) PART_VARIANT=ci part-cts > $(CI_LOGS)/ci_cts.log 2>&1 || (tail -n 30 $(CI_LOGS)/ci_cts.log; exit 1)
 	$(MAKE) PART_VARIANT=ci PART_ABSTRACT_DIR=$(CI_ABSTRACT) part-abstract-views > $(CI_LOGS)/ci_abstract.log 2>&1 \
 		|| (tail -n 30 $(CI_LOGS)/ci_abstract.log; exit 1)
