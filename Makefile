@@ -3,6 +3,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 export TMPDIR := /tmp
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

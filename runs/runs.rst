@@ -49,3 +49,84 @@ Records of the runs that decided something are linked in the last column.
      - 
      - 532,049
      - :doc:`part_place`
+   * - ``corr_part`` ``base``, clock tree
+     - 3698bc1
+     - clock tree
+     - 0
+     - 0
+     - +0.15
+     - 
+     - 
+     - 564,435
+     - :doc:`part_route`
+   * - ``corr_part`` ``base``, global route
+     - 3698bc1
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 197
+     - 
+     - 564,435
+     - :doc:`part_route`
+   * - ``corr_part`` ``noant``, global route without antenna repair
+     - 7b90902
+     - global route
+     - -0.130
+     - -0.130
+     - +0.150
+     - 0
+     - 
+     - 572,604
+     - :doc:`part_route`
+   * - ``corr_part`` ``v2``
+     - 7b90902
+     - placement
+     - +0.61
+     - 0
+     - 
+     - 
+     - 
+     - 534,217
+     - :doc:`part_route`
+   * - ``corr_part`` ``v2``
+     - 7b90902
+     - global route
+     - +0.068
+     - 0
+     - +0.151
+     - 0
+     - 
+     - 
+     - :doc:`part_route`
+   * - ``corr_part`` ``v2``
+     - 7b90902
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`part_route`
+   * - ``corr_part`` ``v3``
+     - 3527f39
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - not cleared after 14 extra iterations
+     - 
+     - 
+     - :doc:`part_route`
+   * - ``corr_top`` ``base``
+     - 7b90902
+     - placement
+     - +1.079
+     - 0
+     - +0.033
+     - 0 (estimate)
+     - 
+     - 130,478
+     - :doc:`top_place`
+
