@@ -129,4 +129,13 @@ Records of the runs that decided something are linked in the last column.
      - 
      - 130,478
      - :doc:`top_place`
-
+   * - ``corr_part`` ``v2``
+     - 7b90902
+     - final (GDS)
+     - +0.500
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 581,540
+     - :doc:`part_route`
