@@ -39,6 +39,8 @@ It took 18 minutes and ended in SIGNOFF FAIL with 24 checks passed.
      - 71.3 mW
    * - Wire length
      - 2,326,100 um
+   * - Static IR drop, VDD and VSS (limit 1.0%)
+     - 0.0098% and 0.0104%, with every met4 supply pin held ideal
 
 The slew and capacitance misses are on pins that the flow's repair judged with the platform's own layer RC, while sign-off extracts with the kit's rules, which give more capacitance.
 They and the two clock pins need a scripted ECO on the routed database, which is not written yet.
@@ -48,4 +50,5 @@ The partition's own mutant draw differs from the top's, because it draws from th
 One survivor cannot be caught by the bench at all: a feedthrough bit inverted in the partition is inverted in all four instances, so the east port sees it right again.
 The others are listed in signoff/pending.
 
-The record check needs a row in runs/signoff.csv, which the sign-off command writes with ``--record``; a second whole run was made for it.
+The record check needs the main figures in runs/signoff.csv.
+That file is written by ``signoff run signoff/corr_part.toml --record``, not by hand, and a second whole run at commit 9c94df9 wrote it with the same verdicts and figures.
