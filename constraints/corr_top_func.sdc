@@ -59,7 +59,11 @@ set_timing_derate -late -cell_delay $sram_late $sram_cells
 set_timing_derate -early -cell_delay $sram_early $sram_cells
 
 # Hold scan_en low. Shift paths are timed in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets CORR_SCAN_FREE and leaves the enable free, so that repair
+# buffers its net and fixes hold on the shift paths as well.
+if {!([info exists ::env(CORR_SCAN_FREE)] && $::env(CORR_SCAN_FREE))} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load every port
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -74,8 +78,10 @@ set outside [at_mean_arrival core]
 # the synchronizer is bounded, so that both stages see the release within the
 # same cycle. The hold and removal checks are removed because the synchronizer
 # resolves a release that lands near the clock edge.
-set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# Its delay counts from the clock source, not from the tree, because the bound
+# below ignores clock latency and the tree is about 5 ns deep at ss.
+set_input_delay -clock core -max 0.0 [get_ports rst_n]
+set_input_delay -clock core -min 0.0 [get_ports rst_n]
 set synchronizer [get_fanout -from [get_ports rst_n] -flat -endpoints_only]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to $synchronizer
 set_false_path -hold -from [get_ports rst_n] -to $synchronizer

@@ -74,8 +74,10 @@ set outside [at_mean_arrival core]
 # the synchronizer is bounded, so that both stages see the release within the
 # same cycle. The hold and removal checks are removed because the synchronizer
 # resolves a release that lands near the clock edge.
-set_input_delay {*}$outside -max 0.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# Its delay counts from the clock source, not from the tree, because the bound
+# below ignores clock latency and the tree is about 5 ns deep at ss.
+set_input_delay -clock core -max 0.0 [get_ports rst_n]
+set_input_delay -clock core -min 0.0 [get_ports rst_n]
 set synchronizer [get_fanout -from [get_ports rst_n] -flat -endpoints_only]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to $synchronizer
 set_false_path -hold -from [get_ports rst_n] -to $synchronizer

@@ -44,6 +44,14 @@ export TAPCELL_TCL     = $(TOP_SCRIPTS)/top_tapcell.tcl
 export PDN_TCL         = $(TOP_SCRIPTS)/top_pdn.tcl
 export MAX_ROUTING_LAYER = met5
 
+# Scan: the top's own four chains on scan_in[19:16] and scan_out[19:16]
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 16
+# Leave scan_en free in the functional SDC during the flow
+export CORR_SCAN_FREE = 1
+
 # Placement
 export PLACE_DENSITY = 0.55
 export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -51,3 +59,13 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/top_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree
+export TOP_SDC_PATH = $(TOP_SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(TOP_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl

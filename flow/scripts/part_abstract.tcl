@@ -40,4 +40,5 @@ puts "part_abstract: wrote corr_part_$corner.lib"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/corr_part.lef
     puts "part_abstract: wrote corr_part.lef"
+    source [file join [file dirname [info script]] part_abstract_antenna.tcl]
 }

@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set exclude_pattern [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : "*reset_sync*"}]
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 
 # Return a pin's net, made first if the pin has none
 proc pin_net {iterm} {
@@ -87,10 +88,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $item 3 }]
 
     # Drive the first flop from scan_in and drop the unused input buffer
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port [expr {$first_port + $chain}]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
     set head [$scan_in getNet]
     if {$head eq "NULL"} {
-        set head [odb::dbNet_create $block "scan_in\[$chain\]"]
+        set head [odb::dbNet_create $block "scan_in\[$port\]"]
         $scan_in connect $head
     }
     foreach iterm [$head getITerms] {
@@ -108,7 +110,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Drive scan_out from the last flop in place of the constant
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
     set tail [$scan_out getNet]
     set driver NULL
     if {$tail ne "NULL"} {
@@ -132,8 +134,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {$driver ne "NULL"} { remove_if_dead $driver }
     }
 
-    puts $report "chain $chain: [llength $ordered] flops, [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
-    puts "Scan: chain $chain holds [llength $ordered] flops"
+    puts $report "chain $port: [llength $ordered] flops, [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
+    puts "Scan: chain $port holds [llength $ordered] flops"
 }
 close $report
 puts "Scan: $held synchronizer flops held out of the chains"
