@@ -62,6 +62,7 @@ $(PART_RESULTS)/5_route.odb:
 
 part-final: | $(PART_RESULTS)/5_route.odb
 	$(ORFS_PART) do-finish
+	$(ORFS_PART) do-gds
 
 $(PART_RESULTS)/6_final.odb:
 	$(MAKE) part-final
@@ -142,6 +143,9 @@ ci-flow:
 
 # Top level
 -include $(ROOT)/flow/corr_top/top.mk
+
+# Flat timing of both levels
+-include $(ROOT)/scripts/flat.mk
 
 # Hand-off views of the partition: GDS, LEF, Liberty for each corner, netlist,
 # SPEF and SDC, all from the final database

@@ -114,9 +114,11 @@ set_input_delay {*}$outside -max 5.5 [get_ports meas_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports meas_ready]
 
 # Scan
-# The chains carry no data in this mode. Their ports take the configuration
-# budget so that the first and last register of each chain are still timed.
-set_input_delay {*}$outside -max 5.5 [get_ports {scan_in[*]}]
+# The chains carry no data in this mode, but their first and last registers
+# are still timed. The scan pins are not registered at the top, so 4.0 ns is
+# taken here, which leaves the partition pins inside its 7.0 ns budget after
+# up to 2 mm of wire from the south edge (runs/rebudget.rst).
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 5.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -5,8 +5,9 @@ Copies the LEF and Liberty of each SRAM macro into a build folder. The LEF copy
 gets ANTENNAGATEAREA on every input pin, since the PDK views carry no antenna
 data and the router would not protect the nets into the macro. The Liberty copy
 drops the 0.04 ns max_transition on the address and mask pins, which no cell
-meets and which stops repair_design at the slow corner, so the top SDC must set
-a transition limit on these pins instead.
+meets and which stops repair_design at the slow corner. The library's own
+default_max_transition of 0.5 ns then holds these pins, in the flow and at
+sign-off.
 """
 import argparse
 import os

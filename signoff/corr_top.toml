@@ -18,11 +18,18 @@ sdc = ["constraints/corr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/corr_top_shift.sdc"]
 
+# SRAM run-time views: input pins with antenna gate areas, and the address and
+# mask pins held to the library's 0.5 ns default transition in place of the
+# 0.04 ns end of their tables (scripts/top_sram_views.py)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/corr_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/corr_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/corr_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = "build/corr_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
 
 [[macro]]
 name = "corr_part"
@@ -36,16 +43,17 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin; asserted at once, released through the two-stage synchronizer"
 
-# Scan ports in the functional mode take the configuration budget
+# Scan ports carry no data in the functional mode. Their budget leaves the
+# partition pins inside the partition budget.
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 4.0]
 
 # Functional ports keep their budgets in the shift mode
 [[timing.port]]

@@ -1,6 +1,8 @@
 # corr_top inputs and sizes
 
-TOP_PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+ifndef TOP_PROJECT_DIR
+TOP_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+endif
 
 # Sources
 TOP_VERILOG_FILES ?= $(sort $(wildcard $(TOP_PROJECT_DIR)/rtl/top/*.sv))

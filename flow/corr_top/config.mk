@@ -60,12 +60,20 @@ export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/top_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Keep half of the slew limit in hand for the antenna diodes that routing adds.
+# With the stock margin the diodes on long nets to the partitions took slews
+# to 7.1 ns against 1.5 ns (runs/top_route.rst).
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 
 # Clock tree
 export TOP_SDC_PATH = $(TOP_SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
+# Partitions whose registers the flat timing of the first routed top found
+# more than 0.1 ns early at ff; each gets a clock buffer at its clk pin
+export TOP_PART_CLOCK_DELAY = u_part2 u_part3
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl

@@ -39,23 +39,45 @@ $(TOP_WORK)/outline.mk: $(TOP_PART_LEF) $(TOP_FLOW_DIR)/common.mk $(TOP_PROJECT_
 		--port-strip $(TOP_PORT_STRIP) \
 		--output $(TOP_WORK)/outline.mk
 
+# Each stage starts from the saved database of the stage before it and
+# builds that stage first only when its database is missing, so that an edit
+# to a later hook reruns only the stages from that hook on.
 top-synth: top-views
 	$(TOP_ORFS) synth
 
-top-floorplan: top-synth top-outline
-	$(TOP_ORFS) floorplan
+$(TOP_RESULTS)/1_synth.odb:
+	$(MAKE) top-synth
 
-top-place: top-floorplan
-	$(TOP_ORFS) place
+top-floorplan: | $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk
+	$(TOP_ORFS) do-floorplan
 
-top-cts: top-place
-	$(TOP_ORFS) cts
+$(TOP_RESULTS)/2_floorplan.odb:
+	$(MAKE) top-floorplan
 
-top-route: top-cts
-	$(TOP_ORFS) route
+top-place: | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place
 
-top-finish: top-route
-	$(TOP_ORFS) finish
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) top-place
+
+top-cts: | $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/4_cts.odb:
+	$(MAKE) top-cts
+
+top-route: | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+$(TOP_RESULTS)/5_route.odb:
+	$(MAKE) top-route
+
+top-finish: | $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) top-finish
 
 # Report timing of a stage database, one corner a session, so that the SDC
 # picks that corner's SRAM derate: make top-timing TOP_STAGE=4_cts

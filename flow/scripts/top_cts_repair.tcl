@@ -43,6 +43,20 @@ foreach pin $::top_sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Delay the clock of the partitions that the tree clocks early
+# The tree balances each partition by the insertion delay of its model, which
+# leaves u_part2 and u_part3 0.14 to 0.16 ns early at ff in flat timing. One
+# buffer at the pin moves them about 0.07 ns later at ff and 0.17 ns at ss.
+foreach name $::env(TOP_PART_CLOCK_DELAY) {
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [$iterm getAvgXY] found px py
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$iterm getNet] getName] -load_pins [list $name/clk] \
+        -location [list [expr {$px / double($micron)}] [expr {$py / double($micron) - 10.0}]] \
+        -buffer_name clkdelay_$name -net_name clkdelay_$name
+    puts "top_cts: clock buffer clkdelay_$name at the clk pin of $name"
+}
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC_PATH)
