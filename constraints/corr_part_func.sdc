@@ -61,16 +61,18 @@ set_input_delay {*}$outside -max 7.0 $configuration
 set_input_delay {*}$outside -min -0.2 $configuration
 
 # Measurements
+# The south outputs hold for 0.3 ns, because the first flat timing found the
+# top's capture registers up to 0.25 ns late at ff (runs/rebudget.rst).
 set measurements_out [get_ports {meas_valid meas_data[*]}]
 set_output_delay {*}$outside -max 7.0 $measurements_out
-set_output_delay {*}$outside -min -0.2 $measurements_out
+set_output_delay {*}$outside -min -0.3 $measurements_out
 set_input_delay {*}$outside -max 7.0 [get_ports meas_credit]
 set_input_delay {*}$outside -min -0.2 [get_ports meas_credit]
 
 # Tables
 set table_requests [get_ports {tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
 set_output_delay {*}$outside -max 7.0 $table_requests
-set_output_delay {*}$outside -min -0.2 $table_requests
+set_output_delay {*}$outside -min -0.3 $table_requests
 set table_responses [get_ports {tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
 set_input_delay {*}$outside -max 7.0 $table_responses
 set_input_delay {*}$outside -min -0.2 $table_responses

@@ -33,9 +33,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core]
 
 # Scan
-set_input_delay {*}$outside -max 12.5 [get_ports {scan_in[*]}]
+# The scan pins of the top are not registered, so the top's 12.5 ns at its
+# pins grows by up to 3 ns of wire to the partition pins (runs/rebudget.rst).
+set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -0.2 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 12.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -0.2 [get_ports {scan_out[*]}]
 
 # Functional ports
@@ -58,4 +60,4 @@ set_input_delay {*}$outside -min -0.2 $south_inputs
 
 set south_outputs [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
 set_output_delay {*}$outside -max 7.0 $south_outputs
-set_output_delay {*}$outside -min -0.2 $south_outputs
+set_output_delay {*}$outside -min -0.3 $south_outputs

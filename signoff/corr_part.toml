@@ -21,7 +21,7 @@ sdc = ["constraints/corr_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/corr_part_shift.sdc"]
 
-# Partition budgets, first set
+# Partition budgets, after the rebudget (runs/rebudget.rst)
 [[timing.port]]
 name = ["snap_in_*"]
 modes = ["func"]
@@ -40,7 +40,7 @@ input_ns = [-0.2, 7.0]
 [[timing.port]]
 name = ["meas_valid", "meas_data", "tbl_*_req", "tbl_*_addr"]
 modes = ["func"]
-output_ns = [-0.2, 7.0]
+output_ns = [-0.3, 7.0]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -52,7 +52,7 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [-0.2, 7.0]
 
-# Shift mode: functional ports keep their budgets, the chains take 12.5 ns
+# Shift mode: functional ports keep their budgets, the chains take 20.0 ns
 [[timing.port]]
 name = ["snap_in_*"]
 modes = ["shift"]
@@ -71,17 +71,17 @@ input_ns = [-0.2, 7.0]
 [[timing.port]]
 name = ["meas_valid", "meas_data", "tbl_*_req", "tbl_*_addr"]
 modes = ["shift"]
-output_ns = [-0.2, 7.0]
+output_ns = [-0.3, 7.0]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [-0.2, 12.5]
+input_ns = [-0.2, 20.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
-output_ns = [-0.2, 12.5]
+output_ns = [-0.2, 20.0]
 
 [[timing.port]]
 name = ["*"]
