@@ -141,6 +141,9 @@ ci-flow:
 			2>&1 | tee $(CI_LOGS)/ci_checks_$$mode.log || exit 1; \
 	done
 
+# Scripted ECO of the routed partition
+include $(ROOT)/flow/corr_part/eco.mk
+
 # Top level
 -include $(ROOT)/flow/corr_top/top.mk
 
@@ -161,15 +164,22 @@ part-handoff: | $(PART_RESULTS)/6_final.odb
 	@echo "part-handoff: views in $(HANDOFF)/corr_part"
 
 # Rebuild both levels from the sources and judge them
+# Each level is judged after its ECO stage. The partition's views for the top
+# are written from its ECO database.
+PART_ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
 signoff:
 	$(MAKE) part-final
-	$(MAKE) part-handoff
+	$(MAKE) part-eco
+	$(MAKE) PART_VARIANT=eco part-handoff
 	$(MAKE) top-finish
+	$(MAKE) top-eco
 	signoff run signoff/corr_part.toml
 	signoff run signoff/corr_top.toml
-	$(MAKE) CHECK_PLACED=6_final.odb CHECK_TOP_ODB=$(TOP_RESULTS)/6_final.odb check-floorplan
-	$(MAKE) SCAN_ODB=$(PART_RESULTS)/6_final.odb scan-sim
+	$(MAKE) FLAT_PART_SIGNOFF=$(ROOT)/build/signoff/corr_part FLAT_TOP_SIGNOFF=$(ROOT)/build/signoff/corr_top flat-timing
+	$(MAKE) PART_VARIANT=eco CHECK_PLACED=6_final.odb CHECK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb check-floorplan
+	$(MAKE) SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_PART_ODB=$(PART_ECO_RESULTS)/6_final.odb scan-sim
 	$(MAKE) reset-sim
+	$(MAKE) latency-sim
 
 # Continuous integration
 # The bench runs alone, because its 40 s limit counts simulation time, which a
@@ -212,6 +222,9 @@ ci:
 	@echo "ci: four-state reset simulation and its failing case"
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-case
+	@echo "ci: latency simulation and its failing case"
+	$(MAKE) latency-sim
+	$(MAKE) latency-sim-case
 	@echo "ci: scan shift simulation of the CI partition"
 	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim
 	@echo "ci: PASS"
@@ -225,7 +238,7 @@ SCAN_SIMULATOR ?= icarus
 SCAN_SIM = PDK_ROOT=$(PDK_ROOT) $(ROOT)/scripts/scan_shift_sim.sh --simulator $(SCAN_SIMULATOR)
 RESET_SIM = PDK_ROOT=$(PDK_ROOT) $(ROOT)/scripts/reset_sim.sh
 
-.PHONY: scan-sim scan-sim-case reset-sim reset-sim-case
+.PHONY: scan-sim scan-sim-case reset-sim reset-sim-case latency-sim latency-sim-case
 
 scan-sim:
 	$(SCAN_SIM) --odb $(SCAN_ODB) $(if $(SCAN_PART_ODB),--part-odb $(SCAN_PART_ODB) --work $(DFT_WORK)/scan_sim_top,--work $(DFT_WORK)/scan_sim)
@@ -257,3 +270,15 @@ reset-sim-case:
 		grep -q 'FAIL reset sim' $(DFT_WORK)/reset_case_$$name.log || { echo "  failed before the simulation"; exit 1; }; \
 	done
 
+# Table read and feedthrough latencies of every partition, on the RTL
+latency-sim:
+	PDK_ROOT=$(PDK_ROOT) tb/latency_sim.sh --work $(DFT_WORK)/latency_sim
+
+# A limit of 3 cycles must fail
+latency-sim-case:
+	@mkdir -p $(DFT_WORK)
+	@echo "Case latency limit 3: expect a failure"
+	@if PDK_ROOT=$(PDK_ROOT) tb/latency_sim.sh --limit 3 --work $(DFT_WORK)/latency_case > $(DFT_WORK)/latency_case.log 2>&1; then \
+		echo "  not caught"; exit 1; fi
+	@grep -m 3 'FAIL' $(DFT_WORK)/latency_case.log | sed 's/^ */  /'
+	@grep -q 'limit 3' $(DFT_WORK)/latency_case.log || { echo "  failed before the simulation"; exit 1; }

@@ -4,8 +4,8 @@ design = "designs/corr_part.json"
 
 [files]
 synth = "build/corr_part/results/sky130hd/corr_part/base/1_2_yosys.v"
-odb = "build/corr_part/results/sky130hd/corr_part/base/6_final.odb"
-gds = "build/corr_part/results/sky130hd/corr_part/base/6_final.gds"
+odb = "build/corr_part/results/sky130hd/corr_part/eco/6_final.odb"
+gds = "build/corr_part/results/sky130hd/corr_part/eco/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

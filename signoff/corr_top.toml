@@ -1,6 +1,9 @@
 # Correlator top level sign-off
 include = "signoff/corr_top.limits.toml"
 design = "designs/corr_top.json"
+# The top holds four partitions and five SRAMs in its GDS, so the decks take
+# several times a partition's time.
+patience = 3
 
 [vars]
 part_dir = "build/corr_part/abstract"
@@ -34,7 +37,7 @@ lib = "build/corr_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
 [[macro]]
 name = "corr_part"
 lef = "$part_dir/corr_part.lef"
-gds = "build/corr_part/results/sky130hd/corr_part/base/6_final.gds"
+gds = "build/corr_part/results/sky130hd/corr_part/eco/6_final.gds"
 lib = { slow = "$part_dir/corr_part_slow.lib", typical = "$part_dir/corr_part_typical.lib", fast = "$part_dir/corr_part_fast.lib" }
 
 [[crossing]]

@@ -124,8 +124,11 @@ module corr_tb;
   int first_cycle_words = 0;
 
   // Snapshot feedthrough
+  localparam int FEEDTHROUGH_LIMIT = 5;
   bit [144:0] snap_history[$];
   longint snap_checked = 0;
+  int snap_latency = 0;
+  int snap_latency_max = 0;
 
   // Report a miss and stop after many
   function automatic void fail(string message);
@@ -593,11 +596,29 @@ module corr_tb;
                        {snap_out_valid, snap_out_addr, snap_out_data[31:0]}, {expected[144:128], expected[31:0]}));
       snap_checked++;
     end
+    if (snap_history.size() == 8) measure_feedthrough();
     beat = {1'($urandom), 16'($urandom), $urandom, $urandom, $urandom, $urandom};
     {snap_in_valid, snap_in_addr, snap_in_data} = beat;
     snap_history.push_back(beat);
     if (snap_history.size() > 8) void'(snap_history.pop_front());
   endtask
+
+  // Find the beat at the east port among the last eight beats at the west port
+  function automatic void measure_feedthrough();
+    int latency = 0;
+    if ({snap_out_valid, snap_out_addr, snap_out_data} === snap_history[4]) latency = 4;
+    else
+      for (int d = 8; d >= 1; d--)
+        if ({snap_out_valid, snap_out_addr, snap_out_data} === snap_history[8 - d]) latency = d;
+    if (latency != snap_latency) begin
+      if (latency == 0) $display("feedthrough: the east port shows none of the last 8 beats");
+      else $display("feedthrough: %0d cycles from the west port to the east port", latency);
+    end
+    snap_latency = latency;
+    if (latency > snap_latency_max) snap_latency_max = latency;
+    if (latency == 0 || latency > FEEDTHROUGH_LIMIT)
+      fail($sformatf("snapshot feedthrough latency %0d cycles, limit %0d", latency, FEEDTHROUGH_LIMIT));
+  endfunction
 
   // ---------------------------------------------------------------
   // Channel setups
@@ -734,6 +755,7 @@ module corr_tb;
     report_channels();
     $display("run: %0d packets checked, %0d cut by reset, %0d snapshot beats checked", packets_checked, cut_packets, snap_checked);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE feedthrough_cycles %0d", snap_latency_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -1149,14 +1171,19 @@ module corr_tb;
   // the overlay restart at bit 1,799 thirty chips before the dump, after every sum has
   // saturated. Bits 10 and 9 of the state at bit 1,799 are equal and bit 10 of the bit 0 state
   // is the opposite, so the pilot sums then leave their limits only if the overlay is reloaded.
+  // Channel 0 dumps every 1,023 chips at the highest code rate while meas_ready stays low for
+  // 17 of its intervals, so its lost dump count passes 15 and is reported as 16.
   task automatic run_saturation();
     bit [31:0] rate = 32'd46684427;
     bit [31:0] carrier_phase[4] = '{32'h0000_0000, 32'h8000_0000, 32'hE000_0000, 32'h6000_0000};
     bit [CHANNELS-1:0] mask = 16'hAAAA;
+    bit [CHANNELS-1:0] lost_mask = 16'h0001;
+    localparam int DUMP_SAMPLES = 1023 * 64;
+    localparam int LOST_DUMPS = 16;
     channel_setup_t setups[CHANNELS];
     int limits[CHANNELS][8];
     longint start;
-    watchdog_cycles = 1000000;
+    watchdog_cycles = 1300000;
     bring_up(2000);
     wait_epoch_start(20);
     start = epochs.next_start(sample + 1);
@@ -1189,15 +1216,36 @@ module corr_tb;
       end
       start_channel(c, setups[c]);
     end
+    setups[0] = random_setup(1'b0, TOP_RATE);
+    start_channel(0, setups[0]);
     source.follow_start = start;
     source.follow_phase = 0;
     source.follow_step = rate;
     source.follow = 1'b1;
     wait_cfg_done();
-    wait_started(mask);
+    wait_started(mask | lost_mask);
+
+    // Hold the sink off from the middle of an epoch and lengthen the epoch at once. The records
+    // of the restart tick then take 12 of the 16 credits of partition 0, so channel 0's first
+    // dump stays unsent and its next 16 are lost, and no tick comes before the saturating
+    // channels stop after their dump. The sink takes words again 3,000 samples before channel 0
+    // ends its interval 18, in time to drain every record held back.
+    wait_epoch_start(1000);
+    meas_mode = 2;
+    $display("saturation: meas_ready low from sample %0d", sample);
+    set_epoch_length(1000000);
+    wait_sample(start + 10 * 1023 * 93);
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) disable_channel(c);
+    wait_sample(start + (LOST_DUMPS + 2) * DUMP_SAMPLES - 3000);
+    meas_mode = 0;
+    $display("saturation: meas_ready high from sample %0d", sample);
     wait_dumps(mask, 1);
+    wait_dumps(lost_mask, 2);
     repeat (500) @(posedge clk);
     check_drained(400);
+    $display("saturation: channel 0 reported %0d lost dumps", current_session(0).lost_total);
+    if (current_session(0).lost_total != LOST_DUMPS)
+      fail($sformatf("channel 0 reported %0d lost dumps, the stimulus loses %0d", current_session(0).lost_total, LOST_DUMPS));
 
     // Compare the data sums with their limits, and check that the pilot sums left theirs by
     // less than the 30 chips after the restart can take

@@ -13,7 +13,9 @@ TOP_PART_DIR      ?= $(TOP_PROJECT_DIR)/build/corr_part/abstract
 TOP_PART_LEF      ?= $(TOP_PART_DIR)/corr_part.lef
 TOP_PART_SLOW_LIB ?= $(TOP_PART_DIR)/corr_part_slow.lib
 TOP_PART_FAST_LIB ?= $(TOP_PART_DIR)/corr_part_fast.lib
-TOP_PART_GDS      ?= $(wildcard $(TOP_PROJECT_DIR)/build/corr_part/results/sky130hd/corr_part/base/6_final.gds)
+# The partition's layout after its ECO stage
+TOP_PART_VARIANT  ?= eco
+TOP_PART_GDS      ?= $(wildcard $(TOP_PROJECT_DIR)/build/corr_part/results/sky130hd/corr_part/$(TOP_PART_VARIANT)/6_final.gds)
 
 # SRAM macros
 TOP_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros

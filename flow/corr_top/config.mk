@@ -19,6 +19,9 @@ export ADDITIONAL_LEFS = $(TOP_SRAM_LEFS) $(TOP_PART_LEF)
 export ADDITIONAL_LIBS = $(TOP_SRAM_LIBS) $(TOP_PART_SLOW_LIB)
 export ADDITIONAL_GDS  = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/gds/$(m).gds) $(TOP_PART_GDS)
 
+# Seed of the placer and router, so that runs repeat
+export OR_SEED = 1
+
 # Corners
 TOP_SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS        = slow fast

@@ -79,6 +79,9 @@ top-finish: | $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-finish
 
+# Scripted ECO on the routed database
+include $(TOP_FLOW_DIR)/eco.mk
+
 # Report timing of a stage database, one corner a session, so that the SDC
 # picks that corner's SRAM derate: make top-timing TOP_STAGE=4_cts
 TOP_STAGE ?= 3_place

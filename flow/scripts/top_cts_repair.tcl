@@ -43,6 +43,11 @@ foreach pin $::top_sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC_PATH)
+estimate_parasitics -placement
+
 # Delay the clock of the partitions that the tree clocks early
 # The tree balances each partition by the insertion delay of its model, which
 # leaves u_part2 and u_part3 0.14 to 0.16 ns early at ff in flat timing. One
@@ -56,10 +61,6 @@ foreach name $::env(TOP_PART_CLOCK_DELAY) {
         -buffer_name clkdelay_$name -net_name clkdelay_$name
     puts "top_cts: clock buffer clkdelay_$name at the clk pin of $name"
 }
-
-# Read the constraints again, so that port budgets count from the built tree
-set ::clock_tree_built 1
-source $::env(TOP_SDC_PATH)
 estimate_parasitics -placement
 
 # Report where the tree clocks each kind of sink

@@ -1,0 +1,33 @@
+# Partition ECO
+
+ECO_SOURCE := $(PART_WORK)/results/sky130hd/corr_part/base
+ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
+ECO_SPEF_DIR := $(PART_WORK)/objects/sky130hd/corr_part/eco/parasitics
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=eco
+ECO_RUN = ECO_SOURCE_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	ECO_SDC_FILE=$(ROOT)/constraints/corr_part_func.sdc ECO_TYPICAL_LIBS= ECO_EDITS= \
+	ECO_ROUTE_HOOK=$(ROOT)/flow/scripts/part_global_route.tcl ECO_PADDING_HOOK=$(ROOT)/flow/scripts/cell_padding.tcl \
+	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl
+
+.PHONY: part-eco part-eco-parasitics
+
+part-eco: $(ECO_RESULTS)/6_final.gds
+
+part-eco-parasitics: $(ECO_SPEF_DIR)/slow.spef
+
+# Extract the source database at each corner
+$(ECO_SPEF_DIR)/slow.spef: $(ECO_SOURCE)/6_final.odb
+	@mkdir -p $(ECO_SPEF_DIR)
+	ECO_STAGE=extract $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract
+
+# Repair, reroute and fill
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF_DIR)/slow.spef $(ROOT)/flow/scripts/eco.tcl \
+		$(ROOT)/flow/scripts/part_global_route.tcl $(ROOT)/flow/scripts/cell_padding.tcl \
+		$(ROOT)/constraints/corr_part_func.sdc
+	ECO_STAGE=repair $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco
+
+# Write the final database, netlist, SPEF and GDS with the flow's own steps
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds

@@ -1,0 +1,280 @@
+# ECO on the routed database
+
+read_db $::env(ECO_SOURCE_ODB)
+
+# Extract the source database as sign-off does
+# OpenRCX with the kit's rules for each corner and the kit's resistance per
+# cut, which the technology LEF leaves out. Extraction drops the router's
+# patches, so this stage runs in a session of its own and writes no database.
+if {$::env(ECO_STAGE) eq "extract"} {
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} {slow max typical nom fast min} {
+        puts "ECO: extracting the $corner corner"
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+    exit
+}
+
+# Read the sign-off corners
+set library_dir [file dirname [lindex $::env(SLOW_LIB_FILES) 0]]
+define_corners slow typical fast
+foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
+read_liberty -corner typical $library_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+foreach library $::env(ECO_TYPICAL_LIBS) { read_liberty -corner typical $library }
+foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Remove fill, so that new cells find room
+# This comes ahead of the parasitics, because the estimator loses track of
+# them when cells are deleted later in the session (EST-0104 at the first edit).
+remove_fillers
+
+# Scale the flow's wire RC to the kit's extraction
+# Nets that the ECO changes are timed with this estimate. On the source
+# database the kit's extraction gave 1.20, 1.09 and 0.97 times the estimated
+# wire capacitance of all signal nets at the slow, typical and fast corners.
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {corner scale} {slow 1.20 typical 1.09 fast 0.97} {
+    set scene [sta::find_scene $corner]
+    set_wire_rc -signal -corner $corner \
+        -resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * 1e-6}]] \
+        -capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * 1e-6 * $scale}]]
+}
+estimate_parasitics -placement
+
+# Time the unchanged nets with the extracted parasitics
+proc read_eco_parasitics {} {
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+}
+read_eco_parasitics
+
+# Read the constraints as the flow does after the clock tree
+# The port budgets count from a register near the mean clock arrival, which
+# the SDC picks when it is read, so the parasitics must be there first. They
+# are read again after it, because the port loads that it sets are timed
+# wrongly until then.
+set ::clock_tree_built 1
+source $::env(ECO_SDC_FILE)
+read_eco_parasitics
+
+# Figures that sign-off judges
+proc report_eco_figures {title} {
+    puts "ECO: $title"
+    foreach corner {slow typical fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "  %-8s setup %7.3f ns  hold %7.3f ns" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+    puts "  pins over the slew limit: [sta::max_slew_violation_count]"
+    puts "  pins over the capacitance limit: [sta::max_capacitance_violation_count]"
+    set typical [list [sta::find_scene typical]]
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $typical max 0 4]
+        if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    }
+    puts "  worst clock pin slew at typical: $worst ns ($worst_pin)"
+}
+
+report_eco_figures "source database"
+
+# Record every instance and the pins of every net
+proc record_layout {} {
+    set instances {}
+    set nets {}
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        dict set instances [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $instances $nets]
+}
+lassign [record_layout] source_instances source_nets
+
+# Set the global router up for incremental routing
+source $::env(ECO_ROUTE_HOOK)
+global_route -start_incremental
+
+# Find registers on a branch net of the clock tree
+# The tree builder leaves a register that sits apart from the others of its
+# clock alone in its cluster and connects it to the branch net itself. That
+# net drives leaf buffers over several hundred microns, so its slew is too
+# slow for a register. Each such register gets a buffer of its own, the same
+# cell as the branch driver, placed next to it.
+set split 0
+foreach clock_pin [all_registers -clock_pins] {
+    set net [get_nets -of_objects $clock_pin]
+    set branches 0
+    foreach load [get_pins -of_objects $net -filter direction==input] {
+        set cell [[$load instance] liberty_cell]
+        if {$cell eq "NULL" || (![$cell is_buffer] && ![$cell is_inverter])} continue
+        set output [sta::sta_to_db_pin [get_pins -of_objects [$load instance] -filter direction==output]]
+        if {[$output getNet] ne "NULL"} { incr branches }
+    }
+    if {!$branches} continue
+
+    set driver [get_pins -of_objects $net -filter direction==output]
+    set buffer_cell [get_property [get_cells -of_objects $driver] ref_name]
+    set register [sta::sta_to_db_inst [$clock_pin instance]]
+    set location [lmap coordinate [$register getLocation] { expr {$coordinate / 1000.0} }]
+    puts "ECO: [get_full_name $clock_pin] on [get_full_name $net] with $branches branches, adding $buffer_cell"
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $clock_pin -location $location \
+        -buffer_name clkbuf_eco -net_name clknet_eco]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    incr split
+}
+puts "ECO: $split registers moved off branch nets"
+
+# Pins that share a net with a port, found on the timing graph
+proc port_neighbors {pin} {
+    set found {}
+    foreach vertex [$pin vertices] {
+        foreach edges [list [$vertex in_edge_iterator] [$vertex out_edge_iterator]] {
+            while {[$edges has_next]} {
+                set edge [$edges next]
+                foreach other [list [$edge from_pin] [$edge to_pin]] {
+                    if {$other ne $pin} { lappend found $other }
+                }
+            }
+            $edges finish
+        }
+    }
+    return $found
+}
+
+# Buffer every switching port that meets logic directly
+set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+set block [ord::get_db_block]
+set buffered 0
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin_error port $name]
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+    set others [port_neighbors $pin]
+    set bare {}
+    foreach other $others {
+        set cell [[$other instance] liberty_cell]
+        if {$cell eq "NULL" || ![llength [$cell timing_arc_sets]]} continue
+        if {![$cell is_buffer] && ![$cell is_inverter]} { lappend bare [get_full_name $other] }
+    }
+    if {![llength $bare]} continue
+
+    set box [[$block findBTerm $name] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / 1000.0}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / 1000.0}]
+    set direction [get_property $port direction]
+    puts "ECO: $direction $name meets $bare without a buffer, adding $port_buffer"
+    if {$direction eq "input"} {
+        set net [get_nets -of_objects [lindex $others 0]]
+        insert_buffer -buffer_cell $port_buffer -net $net -location [list $x $y] -buffer_name port_eco
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins $port -location [list $x $y] -buffer_name port_eco
+    }
+    incr buffered
+}
+puts "ECO: $buffered ports buffered"
+
+# Make the edits of this level
+# They come after the search for registers on branch nets, because a clock
+# buffer that an edit adds on a leaf net would be taken for a branch.
+if {$::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+}
+
+# Repair slew and capacitance
+# The margin covers the estimate of the nets that the ECO changes. With the
+# scaled wire RC, the total load of 95% of the signal nets over 10 fF was
+# within 15% of the extracted load on the source database.
+repair_design -slew_margin 15 -cap_margin 15
+
+# Repair setup and hold at both corners
+# The margin covers the estimate of the changed nets. After this ECO the
+# session read setup 45 ps and hold 2 ps better than sign-off did.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+report_eco_figures "after repair, changed nets estimated"
+
+# Legalize new and resized cells only
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $source_instances $name] || [lindex [dict get $source_instances $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO: legalizing [llength $changed] new or resized cells"
+source $::env(ECO_PADDING_HOOK)
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Check the placement without the tie cell padding
+# Nine tie cells of the source database already sit closer than the padding,
+# which sign-off's placement check does not apply.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement
+
+# Find every net whose pins changed or moved
+lassign [record_layout] eco_instances eco_nets
+set touched {}
+dict for {name pins} $eco_nets {
+    if {![dict exists $source_nets $name] || [dict get $source_nets $name] ne $pins} { dict set touched $name 1 }
+}
+dict for {name placement} $eco_instances {
+    if {[dict exists $source_instances $name] && [dict get $source_instances $name] eq $placement} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+
+# Remove their wires and route them again
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: rerouting [dict size $touched] nets"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_arguments
+
+# Repair antennas that the new wires break
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+}
+
+report_eco_figures "after routing, changed nets estimated"
+
+# Fill and connect the supplies of new cells
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

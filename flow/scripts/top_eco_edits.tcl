@@ -1,0 +1,49 @@
+# Top ECO edits
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+# Delay the register tree by one buffer at its root
+# Flat timing of run r2 found the partition registers 0.31 ns after the mean
+# of the top's registers at ss and 0.08 to 0.10 ns after it at ff. A clkbuf_16
+# at the root of the register tree moves the top's registers, and the SRAMs on
+# its leaves, about 0.25 ns later at ss and 0.07 ns at ff.
+set root_net [$block findNet clk_regs]
+if {$root_net eq "NULL"} {
+    error "top_eco: the register tree has no root net clk_regs"
+}
+set root_driver ""
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set root_driver [$iterm getInst] }
+}
+set root_input [$root_driver findITerm A]
+lassign [$root_input getAvgXY] found x y
+set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list [$root_driver getName]/A] \
+    -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clkroot_eco -net_name clkroot_eco]
+[[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+puts "top_eco: clock buffer [get_full_name $buffer] ahead of [$root_driver getName]"
+
+# Give each far SRAM clock pin a buffer of its own
+# The clock tree hook joins each SRAM clock pin to the nearest leaf net, and
+# the longest of these wires (up to 290 um) left the registers on the same
+# leaf at 183 ps of clock slew at tt.
+foreach inst [$block getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+    foreach name {clk0 clk1} {
+        set iterm [$inst findITerm $name]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        lassign [$iterm getAvgXY] found px py
+        lassign [$driver getAvgXY] found dx dy
+        set distance [expr {(abs($px - $dx) + abs($py - $dy)) / $micron}]
+        if {$distance < 100.0} continue
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list [$inst getName]/$name] \
+            -location [list [expr {$px / $micron}] [expr {$py / $micron}]] -buffer_name clksram_eco -net_name clksram_eco]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        puts [format "top_eco: clock buffer %s for %s/%s, %.0f um from its leaf driver" [get_full_name $buffer] \
+            [$inst getName] $name $distance]
+    }
+}
