@@ -176,7 +176,7 @@ signoff:
 	signoff run signoff/corr_part.toml
 	signoff run signoff/corr_top.toml
 	$(MAKE) FLAT_PART_SIGNOFF=$(ROOT)/build/signoff/corr_part FLAT_TOP_SIGNOFF=$(ROOT)/build/signoff/corr_top flat-timing
-	$(MAKE) PART_VARIANT=eco CHECK_PLACED=6_final.odb CHECK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb check-floorplan
+	$(MAKE) CHECK_PLACED=../eco/6_final.odb CHECK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb check-floorplan
 	$(MAKE) SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_PART_ODB=$(PART_ECO_RESULTS)/6_final.odb scan-sim
 	$(MAKE) reset-sim
 	$(MAKE) latency-sim
@@ -274,11 +274,11 @@ reset-sim-case:
 latency-sim:
 	PDK_ROOT=$(PDK_ROOT) tb/latency_sim.sh --work $(DFT_WORK)/latency_sim
 
-# A limit of 3 cycles must fail
+# A limit of 3 cycles must fail, on the bench that latency-sim built
 latency-sim-case:
 	@mkdir -p $(DFT_WORK)
 	@echo "Case latency limit 3: expect a failure"
-	@if PDK_ROOT=$(PDK_ROOT) tb/latency_sim.sh --limit 3 --work $(DFT_WORK)/latency_case > $(DFT_WORK)/latency_case.log 2>&1; then \
+	@if PDK_ROOT=$(PDK_ROOT) tb/latency_sim.sh --limit 3 --reuse --work $(DFT_WORK)/latency_sim > $(DFT_WORK)/latency_case.log 2>&1; then \
 		echo "  not caught"; exit 1; fi
 	@grep -m 3 'FAIL' $(DFT_WORK)/latency_case.log | sed 's/^ */  /'
 	@grep -q 'limit 3' $(DFT_WORK)/latency_case.log || { echo "  failed before the simulation"; exit 1; }

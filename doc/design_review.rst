@@ -6,7 +6,7 @@ R1 to R12 come from that review and R13 to R15 from a second reading of the arch
 No fix eases a requirement.
 
 A row stays open until the test or run that covers it exists and passes.
-The last two columns name that test or run and its result at commit 2244ce5 or later, as listed in runs/ and in signoff/pending.
+The last two columns name that test or run and its result at commit da217df or later, as listed in runs/ and in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -22,26 +22,26 @@ The last two columns name that test or run and its result at commit 2244ce5 or l
      - Serious
      - The budgets named no clock reference. Counted from the die pin, the feedthrough output of ``u_part3`` sees 4.9 ns outside, about 0.6 ns of wire and about 0.9 ns of clock route to its ``clk`` pin, 6.4 ns against a 6.0 ns budget.
      - Every budget counts from the mean clock arrival at the registers of its own level. The top's tree places partition registers within 0.15 ns of the top's mean at both corners.
-     - Flat timing of all four instances at ss and ff with the clock arrival spread. Not written yet. The placed top reports each instance's port groups on the partition abstract (``make top-timing``, every group met at ss and ff)
-     - Open
+     - ``make flat-timing`` on both routed levels after their ECO stages: partition registers +0.117 to +0.134 ns from the top registers' mean at ss and +0.007 to +0.024 ns at ff, and every port group of all four instances within its budget (runs/rebudget.rst, runs/top_route.rst)
+     - Closed
    * - R2
      - Serious
      - Each pair of first budgets used the whole cycle. Two neighbours at 5.848 ns inside took 11.696 of 11.848 ns, leaving 0.15 ns for the channel, skew between levels and 0.18 ns of OCV. Hold had minimums of 0 ns on both sides.
      - Feedthrough 6.2 ns each side (5.65 ns inside). South ports 7.0 ns in the partition, with the top's own side held to 6.7 ns. Minimum delays of -0.2 ns on every input and output.
-     - Flat timing and the rebudget record, not made yet. Placed top port groups met at ss and ff on the abstract
-     - Open
+     - ``make flat-timing``: setup at ss +0.224 ns and hold +0.498 ns at ss and +0.084 ns at ff in both modes, smallest port margins +0.479 ns for setup and +0.216 ns for hold. The rebudget record holds the single change and the flat figures before and after it
+     - Closed
    * - R3
      - Serious
      - Copy B was a translated copy of copy A. ``u_part0`` read every table from a south-facing port 0 and ``u_part3`` from none, and the route from ``u_bds_b`` port 0 to ``u_part2`` was 1.6 to 1.95 mm, longer than the south budget allows.
      - Copy B is placed MY and its ports serve the mirrored partitions (port 0 ``u_part3``, port 1 ``u_part2``). All four table contexts are timed.
-     - ``make check-floorplan`` with the placed top (order and MY orientation pass). All four table contexts are timed at the placed top on the abstract (worst table group +6.21 ns at ss). Flat timing not made yet
-     - Open
+     - ``make check-floorplan`` with the routed top (order and MY orientation pass), and ``make flat-timing`` with every table port of all four instances within its budget
+     - Closed
    * - R4
      - Serious
      - The SRAM Liberty view is typical only. Typical plus 10% does not model ss at 1.60 V and 100 C, where sky130hd cells are 1.7 to 2 times slower, on the half-cycle read data path.
      - At ss the SRAM arcs are derated by the cells' ss to tt ratio (about 2) and the results are marked as estimates. The half cycle still leaves about 4 ns. A capture one edge later is the fallback.
-     - ``make top-timing``: every SRAM read data path at ss with the 2.2 late derate, +4.30 ns of slack after placement, marked as an estimate. Flat timing not made yet
-     - Open
+     - ``make flat-timing``: every SRAM read data path at ss with the 2.2 late derate, at least +3.78 ns of setup slack to the top's read data register and +4.78 ns on to the partition's word register, marked as estimates
+     - Closed
    * - R5
      - Serious
      - The channel clock gate followed only the channel enable, which resets to 0, while the channel flops reset synchronously, so gated flops kept X through reset. A channel disabled between a table request and its response never took the response and stayed pending.
@@ -70,7 +70,7 @@ The last two columns name that test or run and its result at commit 2244ce5 or l
      - Minor
      - A die of 3,450 x 1,250 um left 11 um beside the outer SRAMs, whose ports need registers there, and was shorter than the 446.5 um secondary table with its channels.
      - The die is about 3,650 x 1,300 um, replaced by the first synthesis.
-     - ``make check-floorplan`` with the placed top, die 4,232.92 um x 1,648.32 um from the measured partition (runs/top_place.rst)
+     - ``make check-floorplan`` with the routed top, die 4,232.92 um x 1,648.32 um from the measured partition (runs/top_place.rst)
      - Closed
    * - R10
      - Minor

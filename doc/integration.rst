@@ -57,12 +57,20 @@ Feed each partition's ``clk`` pin early by that partition's insertion delay, tak
 The partition registers must then lie within 0.15 ns of the mean clock arrival at the top's registers, at ss and at ff.
 Every partition port budget counts from that mean.
 
+The Liberty view gives the insertion delay as the clock tree paths of the ``clk`` pin (2.03 to 2.72 ns at ss, 0.81 to 1.07 ns at ff), for a sharp edge at the pin.
+The pin's capacitance is 0.169 pF, and the delay inside grows with a slower edge, so check the arrival at the partition registers in flat timing (``make flat-timing``) and not only against the view.
+The top's tree builder balances the partitions by these paths. The flat timing of the first routed tops then found the partition registers 0.16 ns early at ff in one run and 0.31 ns late at ss in the next, so the top's ECO stage trims the tree.
+
 Constraints and rebudget
 ------------------------
 
 All four instances use the partition's single constraint set, and no instance gets constraints of its own.
 The budgets are given in Perlis-CORR specification, Budgets.
 
-After the first flat timing of the four instances in the top, the partition budgets are changed exactly once.
-The rebudget record gives the budgets and the flat slack of all four instances before and after the change.
-No rebudget has been made yet.
+After the first flat timing of the four instances in the top, the partition budgets were changed once, and the rebudget record (runs/rebudget.rst) gives the budgets and the flat slack of all four instances before and after the change.
+The scan ports now take 20.0 ns in the shift mode, because the top's scan pins are not registered and up to 3 ns of wire lies between them and the partition pins.
+The measurement and table request outputs hold for 0.3 ns (a minimum output delay of -0.3 ns), because the top's capture registers of these ports were clocked up to 0.25 ns after the partition's mean at ff.
+In the functional mode, where the scan pins carry no data, the top takes 4.0 ns at its scan pins so that every partition pin stays inside the partition's 7.0 ns.
+
+The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition, the end of their tables, which no cell meets.
+The top's flow and its sign-off read run-time copies of the views without that limit (``scripts/top_sram_views.py``), so these pins are held to the library's default of 0.5 ns, and the copies of the LEF give every SRAM input an antenna gate area of 0.06 um2.

@@ -675,12 +675,16 @@ It is written from the specification, not from the RTL.
 
 The bench cannot set ``CHANNELS``, so the highest code rate is run with four channels a partition, not five.
 
-The project's own make targets cover the floorplan and scan rules (``make check-floorplan``), the scan shift simulation through every chain (``make scan-sim``), the four-state reset simulation in Icarus (``make reset-sim``), placed timing (``make part-timing`` and ``make top-timing``) and the checks of CI (``make ci``).
-Flat timing of the four partitions in the top is not written yet.
+The saturation run also holds ``meas_ready`` low across 17 dump intervals of channel 0 and requires the next dump packet to report exactly 16 lost dumps.
+Every run measures the feedthrough latency from the top's west port to its east port and fails above 5 cycles.
+
+The project's own make targets cover the floorplan and scan rules (``make check-floorplan``), the scan shift simulation through every chain (``make scan-sim``), the four-state reset simulation in Icarus (``make reset-sim``), the latency simulation (``make latency-sim``), flat timing of both levels (``make flat-timing``), placed timing (``make part-timing`` and ``make top-timing``) and the checks of CI (``make ci``).
+The latency simulation binds a monitor into the bench at every partition's table ports and feedthrough stage. It fails when a table read without contention takes more than 5 cycles, from the request at the partition port to the word registered inside the partition, or when any of the 12 pairs of partition and table is not read without contention.
 Each level is judged by the sign-off tool ``signoff``.
 
 Freeze
 ------
 
-The RTL is not yet frozen.
-Until it is, a change to the architecture is reviewed in the same way as the rows of Perlis-CORR design review.
+The RTL is frozen.
+The first routed runs of both levels, the flat timing and the latency simulation called for no RTL change.
+From now on an RTL change needs a reason from a report, a review or a failing test, and a change to the architecture is reviewed in the same way as the rows of Perlis-CORR design review.

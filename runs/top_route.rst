@@ -60,4 +60,65 @@ From the flat timing, the clock pins of ``u_part2`` and ``u_part3`` get one ``cl
 Run r2
 ------
 
-Not finished yet.
+Run ``r2`` rebuilt the top from synthesis with the sources of commit da217df: the slew and capacitance margins of the repair, a ``clkbuf_16`` at the ``clk`` pins of ``u_part2`` and ``u_part3``, a functional scan budget of 4.0 ns at the top's scan pins, and ``rst_n`` delayed from the clock source.
+
+Global routing ended with no overflow (17.9% of the capacity used) and added 2,497 antenna diodes. Detailed routing ended with no violation, and antenna repair added 1,626 diodes in five rounds after it, with 11 nets still over the rule. The detailed route and its antenna rounds took 51 minutes on 4 threads.
+The final report met setup (worst +2.04 ns at ss, from the flow's extraction) and hold, with 2 pins over the slew limit and 1 over the capacitance limit, all on one net.
+
+The whole sign-off run of this database (``build/signoff/corr_top``, partition ``eco`` views) passed 26 checks, among them slack (setup +1.891 ns, hold +0.080 ns), DRC, LVS, IR drop (0.039%), power (72.3 mW), bench, coverage and mutants. It failed these:
+
+.. code-block:: text
+
+   FAIL  antenna      11 nets break an antenna rule: fifo_data[14] on met3 at u_meas_merge/place4476/A (ratio 417.84, at most 400.00) ...
+   FAIL  electrical   slew/func/ss_100C_1v60: 13 pins over; worst ANTENNA_979/DIODE 1.632 ns (at most 1.5)
+                      capacitance/func/ss_100C_1v60: 1 pins over; worst u_table_loader/write_data[29]$_DFFE_PP_/Q 206.3 fF (at most 194.1)
+   FAIL  clocks       slew/func/tt_025C_1v80: 182.52 ps (at most 150), u_gps_b_port0/response_data[27]$_DFFE_PP_/CLK; 7 of 3128 pins over
+   FAIL  levels       corr_part: build/signoff/eco_check_2/report.json says FAIL
+
+Flat timing of this database with the partition's ``eco`` views met setup and hold and every port budget, but put the partition registers 0.31 ns after the top registers' mean at ss (runs/rebudget.rst): the tree of run ``r2`` came out 0.33 ns faster than that of ``r1`` at ss.
+The buffers at ``u_part2`` and ``u_part3`` are not the cause, since ``u_part0`` and ``u_part1``, which have none, were as late.
+
+ECO
+---
+
+``make top-eco`` runs the same ECO script as the partition (``flow/scripts/eco.tcl``) on ``base/6_final.odb``, with the top's own edits (``flow/scripts/top_eco_edits.tcl``), and writes the variant ``eco``.
+It extracts the database with the kit's rules, times the unchanged nets with that SPEF, and its setup and hold on the source database equalled sign-off's (+1.891 ns and +0.080 ns).
+The edits of this first ECO were:
+
+- a ``clkbuf_16`` at the root of the register tree, ahead of ``clkbuf_regs_0_core``, which moves the top's registers and the SRAMs later by about 0.25 ns at ss and 0.07 ns at ff;
+- a ``clkbuf_8`` at each SRAM clock pin more than 100 um from its leaf buffer (five pins, 131 to 292 um);
+- ``repair_design`` with a 15% margin, which mended 12 of the 14 slew misses, and antenna repair after the incremental route, which cleared all 11 antenna nets.
+
+Sign-off of the ``eco`` database (``build/signoff/corr_top``) passed antenna and everything that passed before, and flat timing then met every target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r2``
+     - ``eco``
+   * - Antenna nets over the rule
+     - 11
+     - 0
+   * - Pins over the slew limit at ss
+     - 13
+     - 2 (``u_table_loader/write_data[29]``, 1.579 ns)
+   * - Pins over the capacitance limit at ss
+     - 1
+     - 1 (the same net, 206 fF against 194.1 fF)
+   * - Clock pin slew at tt (limit 150 ps)
+     - 182.5 ps, 7 pins over
+     - 184.9 ps, 7 pins over
+   * - Partition registers from the top registers' mean, flat, ss
+     - +0.309 to +0.322 ns
+     - +0.117 to +0.134 ns
+   * - The same at ff
+     - +0.076 to +0.095 ns
+     - +0.007 to +0.024 ns
+   * - Flat setup at ss, hold at ff
+     - +0.224 ns, +0.092 ns
+     - +0.224 ns, +0.084 ns
+
+The clock slew miss was not caused by the SRAM clock wires, as first thought.
+Its registers hang on a leaf net whose eight sinks spread over 640 um of the south channel, where the read data registers of ``u_gps_b`` port 0 stand along the macro's data pins.
+The remaining slew and capacitance miss is one register in the north channel that drives a repeater 443 um away in the south channel, across ``u_gps_a``, where no repeater can stand.

@@ -10,8 +10,8 @@ part_dir = "build/corr_part/abstract"
 
 [files]
 synth = "build/corr_top/results/sky130hd/corr_top/base/1_2_yosys.v"
-odb = "build/corr_top/results/sky130hd/corr_top/base/6_final.odb"
-gds = "build/corr_top/results/sky130hd/corr_top/base/6_final.gds"
+odb = "build/corr_top/results/sky130hd/corr_top/eco/6_final.odb"
+gds = "build/corr_top/results/sky130hd/corr_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

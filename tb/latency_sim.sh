@@ -8,7 +8,8 @@ root=$(cd "$script_dir/.." && pwd)
 work=build/latency_sim
 limit=5
 jobs=3
-time_limit=600
+time_limit=2400
+reuse=0
 
 fail() {
     echo "FAIL latency-sim: $*"
@@ -21,7 +22,8 @@ while [[ $# -gt 0 ]]; do
         --limit) limit=$2; shift 2 ;;
         --jobs) jobs=$2; shift 2 ;;
         --time-limit) time_limit=$2; shift 2 ;;
-        *) echo "Usage: $0 [--work DIR] [--limit CYCLES] [--jobs N] [--time-limit SECONDS]"; exit 2 ;;
+        --reuse) reuse=1; shift ;;
+        *) echo "Usage: $0 [--work DIR] [--limit CYCLES] [--jobs N] [--time-limit SECONDS] [--reuse]"; exit 2 ;;
     esac
 done
 [[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
@@ -56,11 +58,15 @@ EOF
 read -r -a rtl_files <<< "$(python3 -c 'import json; print(" ".join(json.load(open("designs/corr_top.json"))["files"]))')"
 read -r -a bench_files <<< "$(python3 -c 'import json; print(" ".join(json.load(open("designs/corr_top.json"))["bench"]["files"]))')"
 build_log=$work/build.log
+if [[ $reuse -eq 1 && -x $work/obj/bench ]]; then
+    echo "Latency sim: reusing the bench built in $work/obj"
+else
 timeout "$time_limit" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module corr_tb --Mdir "$work/obj" -o bench -j "$jobs" \
     -I"$root/model" -I"$root/tb" "$models" "${rtl_files[@]}" "${bench_files[@]}" "$script_dir/corr_latency.sv" \
     > "$build_log" 2>&1 || fail "Verilator could not build the bench (see $build_log)"
 echo "Latency sim: built ${#rtl_files[@]} RTL files and ${#bench_files[@]} bench files with the monitor"
+fi
 
 # Run every bench run, and require every partition and table in the runs that use both
 # systems in every partition

@@ -1,9 +1,10 @@
 # corr_top ECO on the routed database
 
+TOP_ECO_VARIANT ?= eco
 TOP_ECO_SOURCE := $(TOP_RESULTS)
-TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/corr_top/eco
-TOP_ECO_SPEF_DIR := $(TOP_WORK)/objects/sky130hd/corr_top/eco/parasitics
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/corr_top/$(TOP_ECO_VARIANT)
+TOP_ECO_SPEF_DIR := $(TOP_WORK)/objects/sky130hd/corr_top/$(TOP_ECO_VARIANT)/parasitics
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 TOP_ECO_RUN = ECO_SOURCE_ODB=$(TOP_ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
 	ECO_SDC_FILE=$(TOP_SDC_FILE) ECO_EDITS=$(TOP_PROJECT_DIR)/flow/scripts/top_eco_edits.tcl \
 	ECO_TYPICAL_LIBS="$(TOP_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(TOP_WORK)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib $(TOP_PART_DIR)/corr_part_typical.lib" \

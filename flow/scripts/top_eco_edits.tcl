@@ -47,3 +47,72 @@ foreach inst [$block getInsts] {
             [$inst getName] $name $distance]
     }
 }
+
+# Buffer register outputs that cross the SRAM row
+# A register in the north channel that feeds a repeater in the south channel
+# drives about 450 um of wire over an SRAM, where no repeater can stand. A
+# buf_8 beside the register then drives that wire in its place.
+set crossing 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lassign [$output getAvgXY] found qx qy
+    set far {}
+    foreach load [[$output getNet] getITerms] {
+        if {$load eq $output || ![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found lx ly
+        if {abs($ly - $qy) / $micron > 300.0} {
+            lappend far [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
+    }
+    if {![llength $far]} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far \
+        -location [list [expr {$qx / $micron}] [expr {$qy / $micron}]] -buffer_name cross_eco -net_name cross_eco
+    incr crossing
+    puts "top_eco: buf_8 beside [$inst getName] for [llength $far] loads across the SRAM row"
+}
+puts "top_eco: $crossing register outputs buffered across the SRAM row"
+
+# Split wide leaves of the register tree
+# The read data registers of an SRAM port stand along the macro's data pins,
+# and a leaf buffer that serves them from the middle drives up to 340 um of
+# wire each way, which left its registers at 185 ps of clock slew at tt. The
+# loads more than 200 um from the leaf buffer on each side get a clkbuf_8
+# of their own.
+set split_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set sides {west {} east {}}
+    foreach load [$net getITerms] {
+        if {$load eq $driver || [[$load getMTerm] getName] ne "CLK"} continue
+        lassign [$load getAvgXY] found lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) < 200.0 * $micron} continue
+        dict lappend sides [expr {$lx < $dx ? "west" : "east"}] $load
+    }
+    dict for {side loads} $sides {
+        if {![llength $loads]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [$load getAvgXY] found lx ly
+            set sum_x [expr {$sum_x + $lx}]
+            set sum_y [expr {$sum_y + $ly}]
+        }
+        set pins [lmap load $loads { string cat [[$load getInst] getName] / [[$load getMTerm] getName] }]
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+            -location [list [expr {$sum_x / [llength $loads] / $micron}] [expr {$sum_y / [llength $loads] / $micron}]] \
+            -buffer_name clkleaf_eco -net_name clkleaf_eco]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        incr split_leaves
+        puts "top_eco: clkbuf_8 for [llength $loads] registers $side of [[$driver getInst] getName]"
+    }
+}
+puts "top_eco: $split_leaves leaf groups split off"
