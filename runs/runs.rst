@@ -4,7 +4,7 @@ Runs
 Every run below was made on the committed sources named in its row, with the thread count pinned in the flow settings (8 for the partition, 4 for the top).
 Timing is at the slow corner (ss, 100 C, 1.60 V) with 5% OCV and 0.37 ns setup uncertainty, from the flow's own parasitic estimate at the stage named, so it is not sign-off timing.
 Hold is the worst hold slack over both corners.
-Records of the runs that decided something are linked in the last column.
+Records of the runs that decided something are linked in the last column. The partition's ECO ran on 6 threads.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,73 @@ Records of the runs that decided something are linked in the last column.
      - 0
      - 581,540
      - :doc:`part_route`
+   * - ``corr_part`` ``eco``
+     - da217df
+     - ECO on the routed database, GDS
+     - +0.179 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 565,286
+     - :doc:`part_eco`
+   * - ``corr_top`` ``r1``
+     - 77aedd7
+     - final (GDS)
+     - -0.87
+     - -1.13
+     - 
+     - 21, then 0
+     - 0
+     - 
+     - :doc:`top_route`
+   * - ``corr_top`` ``r2``
+     - da217df
+     - final (GDS)
+     - +1.891 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0
+     - 190,962
+     - :doc:`top_route`
+   * - ``corr_top`` ``eco``
+     - ff3976a
+     - ECO on the routed database, GDS
+     - +1.891 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0
+     - 191,605
+     - :doc:`top_route`
+   * - flat timing, top ``r1`` with partition ``v2``
+     - 77aedd7
+     - flat, ss and ff, both modes
+     - +0.092
+     - 0
+     - +0.012
+     - 
+     - 
+     - 
+     - :doc:`rebudget`
+   * - flat timing, top ``r2`` with partition ``eco``
+     - da217df
+     - flat, ss and ff, both modes
+     - +0.224
+     - 0
+     - +0.092
+     - 
+     - 
+     - 
+     - :doc:`rebudget`
+   * - flat timing, top ``eco`` with partition ``eco``
+     - ff3976a
+     - flat, ss and ff, both modes, FLAT PASS
+     - +0.224
+     - 0
+     - +0.084
+     - 
+     - 
+     - 
+     - :doc:`top_route`

@@ -1,15 +1,16 @@
 name,figure,value
 corr_part,bench_channel_samples_per_cycle,1
 corr_part,bench_cycles,180846
-corr_part,cell_area_um2,564506
+corr_part,bench_feedthrough_cycles,4
+corr_part,cell_area_um2,565286
 corr_part,core_area_um2,1.01752e+06
 corr_part,die_area_um2,1.03975e+06
 corr_part,excepted_endpoints,0
 corr_part,exceptions,2
-corr_part,hold_slack_ns,0.123743
+corr_part,hold_slack_ns,0.053289
 corr_part,period_ns,12.218
-corr_part,power_mw,71.2968
-corr_part,setup_slack_ns,0.196024
+corr_part,power_mw,71.3401
+corr_part,setup_slack_ns,0.179113
 corr_part,synth_cells,40898
 corr_part,timed_endpoints,44486
-corr_part,wire_length_um,2.32606e+06
+corr_part,wire_length_um,2.32771e+06
