@@ -122,3 +122,20 @@ Sign-off of the ``eco`` database (``build/signoff/corr_top``) passed antenna and
 The clock slew miss was not caused by the SRAM clock wires, as first thought.
 Its registers hang on a leaf net whose eight sinks spread over 640 um of the south channel, where the read data registers of ``u_gps_b`` port 0 stand along the macro's data pins.
 The remaining slew and capacitance miss is one register in the north channel that drives a repeater 443 um away in the south channel, across ``u_gps_a``, where no repeater can stand.
+
+Second ECO attempt
+------------------
+
+A second ECO (variant ``eco2``, not kept) added two edits to the first: a ``buf_8`` beside every register whose output crosses the SRAM row (19 registers), and a ``clkbuf_8`` for the loads more than 200 um from their leaf buffer on each side (5 groups).
+Its own timing showed no slew or capacitance miss, but ``signoff run --only antenna,electrical,clocks,slack,parasitics`` (``build/signoff/top_eco2_check``) found it worse than the first ECO:
+
+.. code-block:: text
+
+   FAIL  antenna      6 nets break an antenna rule: u_meas_merge/net4433 on met5 at u_meas_merge/_170_/A1 (ratio 6404.23, at most 4517.00) ...
+   FAIL  parasitics   7 of 9325 loaded nets have no or partial parasitics (unrouted or open?): cross_eco6471, cross_eco6472, ...
+   PASS  electrical   19 of 19 items passed
+   FAIL  clocks       slew/func/tt_025C_1v80: 159.68 ps (at most 150), g_fifo[3].u_meas_fifo/storage[14][20]$_DFFE_PP_/CLK; 10 of 3128 pins over
+
+The buffers across the SRAM row left their long nets unrouted or open, and the split leaves moved the clock slew miss to other registers.
+The first ECO stays the top's final database, its script holds only the edits of that ECO, and the remaining slew, capacitance and clock slew misses are listed in signoff/pending.
+A third attempt would move the registers of the long net into the south channel and build the leaves of the read data registers with a smaller cluster diameter at the clock tree stage, which needs a new run from placement.
