@@ -139,3 +139,8 @@ Its own timing showed no slew or capacitance miss, but ``signoff run --only ante
 The buffers across the SRAM row left their long nets unrouted or open, and the split leaves moved the clock slew miss to other registers.
 The first ECO stays the top's final database, its script holds only the edits of that ECO, and the remaining slew, capacitance and clock slew misses are listed in signoff/pending.
 A third attempt would move the registers of the long net into the south channel and build the leaves of the read data registers with a smaller cluster diameter at the clock tree stage, which needs a new run from placement.
+
+Final sign-off
+--------------
+
+``signoff run signoff/corr_top.toml --record`` on the ``eco`` database, with the partition signed off at its own level, gave SIGNOFF OPEN: 28 checks passed, among them slack (setup +1.689 ns, hold +0.071 ns), DRC, LVS, antenna, IR drop (0.039%), levels and the bench, and clocks and electrical are open under their rows of signoff/pending. The power of the whole bank on the bench's workload is 357.8 mW, each partition copy counted with its own run's power.
