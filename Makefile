@@ -210,7 +210,7 @@ ci-early:
 	$(MAKE) TOP_WORK=$(CI_TOP_WORK) TOP_PART_DIR=$(CI_ABSTRACT) top-synth > $(CI_LOGS)/ci_top_synth.log 2>&1 \
 		|| (tail -n 30 $(CI_LOGS)/ci_top_synth.log; exit 1)
 	signoff run signoff/corr_top.toml --early $(CI_TOP_WORK)/results/sky130hd/corr_top/base/1_2_yosys.v \
-		-D part_dir=$(CI_ABSTRACT) --out $(CI_SIGNOFF)/ci_early_top
+		-D part_dir=$(CI_ABSTRACT) -D views_dir=$(CI_TOP_WORK)/views --out $(CI_SIGNOFF)/ci_early_top
 
 ci:
 	@mkdir -p $(CI_SIGNOFF)

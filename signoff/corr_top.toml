@@ -7,6 +7,7 @@ patience = 3
 
 [vars]
 part_dir = "build/corr_part/abstract"
+views_dir = "build/corr_top/views"
 
 [files]
 synth = "build/corr_top/results/sky130hd/corr_top/base/1_2_yosys.v"
@@ -26,13 +27,13 @@ sdc = ["constraints/corr_top_shift.sdc"]
 # 0.04 ns end of their tables (scripts/top_sram_views.py)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/corr_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = "build/corr_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
+lef = "$views_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "$views_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/corr_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-lib = "build/corr_top/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
+lef = "$views_dir/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = "$views_dir/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
 
 [[macro]]
 name = "corr_part"
