@@ -667,15 +667,16 @@ It is written from the specification, not from the RTL.
    * - ``+test=backpressure``
      - ``meas_ready`` low across two dumps and across the epoch ticks k - 1 to k + 1, with the kept records, drop counts and epoch numbers checked
    * - ``+test=saturation``
-     - All eight sums of eight channels driven past both limits, with the saturated values and overflow flags checked, and the overlay restart
+     - All eight sums of eight channels (1, 3, 5, 7, 9, 11, 12 and 15) driven past both limits, with the saturated values and overflow flags checked, and the overlay restart
    * - ``+test=beidou_wrap``
-     - BeiDou codes with p and (p + w) mod 10,243 in 1 to 11, a stream that restarts at index 10,242 (p = 10,000, w = 243) at a CODE_FREQ of 2^26, and a secondary restart at bit 1,799, with the chips on both sides checked against (j + p - 1) mod 3,607 as j returns to 0
+     - BeiDou codes with p and (p + w) mod 10,243 in 1 to 11, a stream that restarts at index 10,242 (p = 10,000, w = 243) at a CODE_FREQ of 2^26, a secondary restart at bit 1,799, with the chips on both sides checked against (j + p - 1) mod 3,607 as j returns to 0, an ordinary secondary period end on channels 8 and 14, and every channel enabled 290 samples before a tick with a reload of the secondary table behind it
    * - ``+test=disable``
-     - Channels disabled between a table request and its response and enabled again, and channels enabled in the last samples before a tick
+     - Channels disabled between a table request and its response and enabled again, and channels enabled in the last samples before a tick. The GPS channels run at the highest code rate less 1,024 with insertion points 6,200 to 6,925 chips after the start chip, and the restarted BeiDou channels take a secondary bit index in another byte
 
 The bench cannot set ``CHANNELS``, so the highest code rate is run with four channels a partition, not five.
 
-The saturation run also holds ``meas_ready`` low across 17 dump intervals of channel 0 and requires the next dump packet to report exactly 16 lost dumps.
+The saturation run also holds ``meas_ready`` low across 17 dump intervals of channels 0 and 13 and requires the next dump packet of each to report exactly 16 lost dumps.
+Every run requires a channel enabled 300 or more samples before an epoch tick to start at that tick, and accepts that tick or the next one for an enable 32 to 299 samples before it. The rule is waived while a load of a table that the channel reads is accepted between the enable and the tick.
 Every run measures the feedthrough latency from the top's west port to its east port and fails above 5 cycles.
 
 The project's own make targets cover the floorplan and scan rules (``make check-floorplan``), the scan shift simulation through every chain (``make scan-sim``), the four-state reset simulation in Icarus (``make reset-sim``), the latency simulation (``make latency-sim``), flat timing of both levels (``make flat-timing``), placed timing (``make part-timing`` and ``make top-timing``) and the checks of CI (``make ci``).

@@ -8,11 +8,13 @@ patience = 3
 [vars]
 part_dir = "build/corr_part/abstract"
 views_dir = "build/corr_top/views"
+top_dir = "build/corr_top"
+top_variant = "eco"
 
 [files]
-synth = "build/corr_top/results/sky130hd/corr_top/base/1_2_yosys.v"
-odb = "build/corr_top/results/sky130hd/corr_top/eco/6_final.odb"
-gds = "build/corr_top/results/sky130hd/corr_top/eco/6_final.gds"
+synth = "$top_dir/results/sky130hd/corr_top/base/1_2_yosys.v"
+odb = "$top_dir/results/sky130hd/corr_top/$top_variant/6_final.odb"
+gds = "$top_dir/results/sky130hd/corr_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -14,6 +14,11 @@ module corr_tb;
   // at least four cycles each, so it cannot start at a tick fewer samples after its enable
   localparam int FETCH_MIN = 32;
 
+  // Every word of a channel arrives within 300 cycles of its enable write when no table is
+  // loaded, so an enable this far ahead of a tick must start the channel at that tick. An
+  // enable closer to the tick may start it there or at the next tick.
+  localparam int START_BOUND = 300;
+
   // Design ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -82,6 +87,11 @@ module corr_tb;
   bit reset_entry_pending = 1'b0;
   bit reset_exit_pending = 1'b0;
   epoch_map epochs;
+
+  // Samples at which words of a table load were accepted, as spans, per table (GPS, BeiDou
+  // primary, secondary)
+  longint load_first[3][$];
+  longint load_last[3][$];
 
   // Stimulus sources and table contents
   sample_source source;
@@ -183,6 +193,10 @@ module corr_tb;
     if (cfg_ready === 1'b1) begin
       if (!ready_seen) begin
         generation++;
+        foreach (load_first[t]) begin
+          load_first[t].delete();
+          load_last[t].delete();
+        end
         sample = 0;
         epochs = new;
         epoch_period = RESET_EPOCH_PERIOD - 1;
@@ -307,9 +321,18 @@ module corr_tb;
   function automatic void register_write(int target, int channel, int address, bit [31:0] data);
     case (target)
       0, 1, 2, 3: if (channel < 4 && address < CHANNEL_REGISTERS) channel_write(target * 4 + channel, address, data);
-      4: if (address < gps_image.words.size()) gps_image.words[address] = data;
-      5: if (address < bds_image.words.size()) bds_image.words[address] = data;
-      6: if (address < sec_image.words.size()) sec_image.words[address] = {24'd0, data[7:0]};
+      4: if (address < gps_image.words.size()) begin
+        gps_image.words[address] = data;
+        note_load(0);
+      end
+      5: if (address < bds_image.words.size()) begin
+        bds_image.words[address] = data;
+        note_load(1);
+      end
+      6: if (address < sec_image.words.size()) begin
+        sec_image.words[address] = {24'd0, data[7:0]};
+        note_load(2);
+      end
       7: if (address == 0) begin
         epoch_period = int'(data[19:0]);
         router_epoch_write = 1'b1;
@@ -351,6 +374,26 @@ module corr_tb;
     end else if (!enabled[index]) begin
       shadow[index][address] = data;
     end
+  endfunction
+
+  // Add a load word to the spans of its table
+  function automatic void note_load(int kind);
+    int last = load_last[kind].size() - 1;
+    if (last >= 0 && load_last[kind][last] >= sample - 1) load_last[kind][last] = sample;
+    else begin
+      load_first[kind].push_back(sample);
+      load_last[kind].push_back(sample);
+    end
+  endfunction
+
+  // Tell whether a table that the channel reads took load words between two samples
+  function automatic bit load_between(bit beidou, longint from, longint to);
+    for (int t = 0; t < 3; t++) begin
+      if ((t == 0) == beidou) continue;
+      foreach (load_first[t][i])
+        if (load_first[t][i] <= to && load_last[t][i] >= from) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Queue a packet
@@ -519,7 +562,8 @@ module corr_tb;
         fail($sformatf("channel %0d started at epoch %0d, %0d samples after enable, before its words could arrive",
                        index, epoch, first_tick - s.enable_sample));
       if (time_sample != first_tick) begin
-        if (first_tick - s.enable_sample >= 200)
+        if (first_tick - s.enable_sample >= START_BOUND &&
+            !load_between(s.regs[CONTROL][1], s.enable_sample, first_tick))
           fail($sformatf("channel %0d started at epoch %0d, expected %0d (enabled %0d samples before)",
                          index, epoch, epochs.epoch_number(first_tick), first_tick - s.enable_sample));
         else if (time_sample != epochs.next_start(first_tick + 1))
@@ -1164,20 +1208,22 @@ module corr_tb;
   endtask
 
   // Samples that follow the subcarrier, so that sums saturate within one ten-period interval.
-  // The odd channels of partitions 0 and 1 align the prompt tap with the samples and those of
-  // partitions 2 and 3 the early tap, whose late tap then saturates at the other sign. The
-  // carrier phase picks I or Q at either sign, and the overlay bit inverts the pilot taps in
-  // partitions 0 and 2, so every sum reaches both limits in some channel. Each channel crosses
-  // the overlay restart at bit 1,799 thirty chips before the dump, after every sum has
-  // saturated. Bits 10 and 9 of the state at bit 1,799 are equal and bit 10 of the bit 0 state
-  // is the opposite, so the pilot sums then leave their limits only if the overlay is reloaded.
-  // Channel 0 dumps every 1,023 chips at the highest code rate while meas_ready stays low for
-  // 17 of its intervals, so its lost dump count passes 15 and is reported as 16.
+  // Channels 1, 3, 5 and 7 align the prompt tap with the samples and channels 9, 11, 12 and 15
+  // the early tap, whose late tap then saturates at the other sign. The carrier phase picks I
+  // or Q at either sign, and the overlay bit inverts the pilot taps in partition 2, so every
+  // sum reaches both limits in some channel. Each channel crosses the overlay restart at
+  // bit 1,799 thirty chips before the dump, after every sum has saturated. Bits 10 and 9 of
+  // the state at bit 1,799 are equal and bit 10 of the bit 0 state is the opposite, so the
+  // pilot sums then leave their limits only if the overlay is reloaded.
+  // Channels 0 and 13 dump every 1,023 chips at the highest code rate while meas_ready stays
+  // low for 17 of their intervals, so their lost dump counts pass 15 and are reported as 16.
+  // Channel 13 takes the lost dumps and channel 12 its saturating sums, so that the lost count
+  // is checked in a first and a second channel of a partition.
   task automatic run_saturation();
     bit [31:0] rate = 32'd46684427;
     bit [31:0] carrier_phase[4] = '{32'h0000_0000, 32'h8000_0000, 32'hE000_0000, 32'h6000_0000};
-    bit [CHANNELS-1:0] mask = 16'hAAAA;
-    bit [CHANNELS-1:0] lost_mask = 16'h0001;
+    bit [CHANNELS-1:0] mask = 16'h9AAA;
+    bit [CHANNELS-1:0] lost_mask = 16'h2001;
     localparam int DUMP_SAMPLES = 1023 * 64;
     localparam int LOST_DUMPS = 16;
     channel_setup_t setups[CHANNELS];
@@ -1193,7 +1239,7 @@ module corr_tb;
       int component = (c / 4) % 2;
       int sign = (c / 2) % 2 ? -1 : 1;
       bit early = c / 8 == 1;
-      bit overlay = (c / 4) % 2 == 0;
+      bit overlay = c / 4 == 2;
       int pilot_sign = overlay ? -sign : sign;
       setups[c] = random_setup(1'b0, rate);
       setups[c].dump = 10;
@@ -1216,8 +1262,10 @@ module corr_tb;
       end
       start_channel(c, setups[c]);
     end
-    setups[0] = random_setup(1'b0, TOP_RATE);
-    start_channel(0, setups[0]);
+    for (int c = 0; c < CHANNELS; c++) if (lost_mask[c]) begin
+      setups[c] = random_setup(1'b0, TOP_RATE);
+      start_channel(c, setups[c]);
+    end
     source.follow_start = start;
     source.follow_phase = 0;
     source.follow_step = rate;
@@ -1226,10 +1274,11 @@ module corr_tb;
     wait_started(mask | lost_mask);
 
     // Hold the sink off from the middle of an epoch and lengthen the epoch at once. The records
-    // of the restart tick then take 12 of the 16 credits of partition 0, so channel 0's first
-    // dump stays unsent and its next 16 are lost, and no tick comes before the saturating
-    // channels stop after their dump. The sink takes words again 3,000 samples before channel 0
-    // ends its interval 18, in time to drain every record held back.
+    // of the restart tick then take 12 of the 16 credits of partitions 0 and 3, so the first
+    // dumps of channels 0 and 13 stay unsent and their next 16 are lost, and no tick comes
+    // before the saturating channels stop after their dump. The sink takes words again 3,000
+    // samples before channels 0 and 13 end their interval 18, in time to drain every record
+    // held back.
     wait_epoch_start(1000);
     meas_mode = 2;
     $display("saturation: meas_ready low from sample %0d", sample);
@@ -1243,9 +1292,12 @@ module corr_tb;
     wait_dumps(lost_mask, 2);
     repeat (500) @(posedge clk);
     check_drained(400);
-    $display("saturation: channel 0 reported %0d lost dumps", current_session(0).lost_total);
-    if (current_session(0).lost_total != LOST_DUMPS)
-      fail($sformatf("channel 0 reported %0d lost dumps, the stimulus loses %0d", current_session(0).lost_total, LOST_DUMPS));
+    for (int c = 0; c < CHANNELS; c++) if (lost_mask[c]) begin
+      $display("saturation: channel %0d reported %0d lost dumps", c, current_session(c).lost_total);
+      if (current_session(c).lost_total != LOST_DUMPS)
+        fail($sformatf("channel %0d reported %0d lost dumps, the stimulus loses %0d", c, current_session(c).lost_total,
+                       LOST_DUMPS));
+    end
 
     // Compare the data sums with their limits, and check that the pilot sums left theirs by
     // less than the 30 chips after the restart can take
@@ -1278,7 +1330,13 @@ module corr_tb;
   // so they enter or leave a one-chip use of word 320 at the restart, and the second data
   // stream of an even channel restarts in the first 14 bits of a word, so it changes word too.
   // Each secondary code is picked so that its bit 0 differs from the bits one index either
-  // side and from the bits of a period that does not restart.
+  // side and from the bits of a period that does not restart. Channels 8 and 14 cross an
+  // ordinary period end instead, at a bit index picked so that a stream that holds its index
+  // or moves to the first index of its next byte gives the wrong bit.
+  // The channels are enabled less than 300 samples before a tick, with a reload of the
+  // secondary table behind them that lasts past the tick. A channel that starts there without
+  // its secondary words correlates with a secondary bit that the model does not have, and the
+  // first bit is 1 in partitions 0 and 2 and 0 in partitions 1 and 3, so either value shows.
   task automatic run_beidou_wrap();
     int pilot_p[16] = '{0, 2, 5, 11, 1, 0, 7, 10, 8, 9, 0, 6, 4, 2, 3, 0};
     int pilot_end[16] = '{0, 1, 3, 5, 7, 0, 9, 2, 10, 4, 0, 8, 6, 3, 11, 0};
@@ -1309,30 +1367,84 @@ module corr_tb;
       setups[c].secondary_p = secondary_p[c];
       setups[c].secondary_w = c % 3 == 0 ? SEC_LENGTH - 1 : $urandom_range(1, SEC_LENGTH - 1);
       first = secondary_start_index(0, setups[c].secondary_p);
-      forever begin
-        int w = setups[c].secondary_w;
-        restart_bit = weil(sec_table, first, w);
-        if (restart_bit != weil(sec_table, first - 1, w) && restart_bit != weil(sec_table, first + 1, w) &&
-            restart_bit != weil(sec_table, first + SEC_BITS - 1, w) && restart_bit != weil(sec_table, first + SEC_BITS, w))
-          break;
-        setups[c].secondary_w = setups[c].secondary_w % (SEC_LENGTH - 1) + 1;
+      if (c == 8 || c == 14) begin
+        setups[c].period = $urandom_range(SEC_BITS - 3);
+        while (!ordinary_advance_shows(setups[c], (c / 4) % 2 == 0))
+          setups[c].period = (setups[c].period + 1) % (SEC_BITS - 2);
+      end else begin
+        forever begin
+          int w = setups[c].secondary_w;
+          restart_bit = weil(sec_table, first, w);
+          if (restart_bit != weil(sec_table, first - 1, w) && restart_bit != weil(sec_table, first + 1, w) &&
+              restart_bit != weil(sec_table, first + SEC_BITS - 1, w) && restart_bit != weil(sec_table, first + SEC_BITS, w) &&
+              restart_bit != ((c / 4) % 2 == 0))
+            break;
+          setups[c].secondary_w = setups[c].secondary_w % (SEC_LENGTH - 1) + 1;
+        end
       end
-      $display("beidou_wrap: channel %0d pilot p %0d w %0d, secondary p %0d w %0d, bit 1799 at %0d is %0d, bit 0 at %0d is %0d",
+      $display("beidou_wrap: channel %0d pilot p %0d w %0d, secondary p %0d w %0d, bit %0d is %0d, bit %0d is %0d",
                c, setups[c].pilot_p, setups[c].pilot_w, setups[c].secondary_p, setups[c].secondary_w,
-               secondary_start_index(SEC_BITS - 1, setups[c].secondary_p),
-               secondary_bit(sec_table, SEC_BITS - 1, setups[c].secondary_w, setups[c].secondary_p),
-               first, restart_bit);
-      start_channel(c, setups[c]);
+               setups[c].period, secondary_bit(sec_table, setups[c].period, setups[c].secondary_w, setups[c].secondary_p),
+               (setups[c].period + 1) % SEC_BITS,
+               secondary_bit(sec_table, (setups[c].period + 1) % SEC_BITS, setups[c].secondary_w, setups[c].secondary_p));
+      configure_channel(c, setups[c]);
     end
+    wait_cfg_done();
+    wait_epoch_start(4000 - 290);
+    for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
+    send_table(6, sec_table, 0, sec_table.words.size() - 1);
+    $display("beidou_wrap: 16 channels enabled %0d samples before a tick, secondary table reload queued behind",
+             epochs.next_start(sample + 1) - sample);
     wait_cfg_done();
     wait_dumps('1, 1);
     repeat (500) @(posedge clk);
     check_drained(400);
   endtask
 
+  // Tell whether the bit after an ordinary secondary period end differs from the bit that a
+  // stream would give if it held its index or moved to the first index of its next byte, with
+  // the bit of the first period as asked
+  function automatic bit ordinary_advance_shows(channel_setup_t setup, bit first_bit);
+    int index[2];
+    index[0] = secondary_start_index(setup.period, setup.secondary_p);
+    index[1] = wrap(index[0] + setup.secondary_w, SEC_LENGTH);
+    if (secondary_bit(sec_table, setup.period, setup.secondary_w, setup.secondary_p) != first_bit) return 1'b0;
+    foreach (index[i]) begin
+      int next = wrap(index[i] + 1, SEC_LENGTH);
+      if (next % 8 == 0) return 1'b0;
+      if (sec_table.get(next) == sec_table.get(index[i])) return 1'b0;
+      if (sec_table.get(next) == sec_table.get(wrap(8 * (index[i] / 8 + 1), SEC_LENGTH))) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Find a secondary bit index whose start index lies in another byte than the one at the
+  // given bit index, with the bit at the same offset of that old byte different, for both
+  // streams
+  function automatic int moved_period(channel_setup_t setup, int period);
+    int moved = (period + SEC_BITS / 2) % SEC_BITS;
+    forever begin
+      bit differs = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        int old_index = wrap(secondary_start_index(period, setup.secondary_p) + i * setup.secondary_w, SEC_LENGTH);
+        int new_index = wrap(secondary_start_index(moved, setup.secondary_p) + i * setup.secondary_w, SEC_LENGTH);
+        int kept_index = 8 * (old_index / 8) + new_index % 8;
+        if (new_index / 8 == old_index / 8 || kept_index >= SEC_LENGTH ||
+            sec_table.get(new_index) == sec_table.get(kept_index))
+          differs = 1'b0;
+      end
+      if (differs) return moved;
+      moved = (moved + 1) % SEC_BITS;
+    end
+  endfunction
+
   // Channels disabled while their first reads are in flight, and once while running. They are
   // enabled again in the last 40 samples before a tick, which finds them still reading, so they
   // must neither start nor record a phase until the tick after it.
+  // The GPS channels run 1,024 steps below the highest code rate, so the fraction at each
+  // carry falls by 2^16 per chip and meets every value of its upper half within an interval.
+  // Their insertion points lie 6,200 to 6,925 chips after a start chip below 2,976, more than
+  // half a code period ahead.
   task automatic run_disable();
     int epoch_samples = 4000;
     channel_setup_t setups[CHANNELS];
@@ -1342,6 +1454,14 @@ module corr_tb;
     wait_epoch_start(20);
     for (int c = 0; c < CHANNELS; c++) begin
       setups[c] = random_setup(c % 2, TOP_RATE);
+      // Keep the offset of the start chip within its 32-chip word, because 2,976 chips are 93
+      // whole words
+      if (c % 2 == 0) begin
+        setups[c].code_freq = TOP_RATE - 1024;
+        setups[c].chip_start = setups[c].chip_start % 2976;
+        setups[c].pilot_p = setups[c].chip_start + 1 + 6200 + 50 * c;
+        setups[c].data_p = setups[c].chip_start + 1 + 6225 + 50 * c;
+      end
       configure_channel(c, setups[c]);
       enable_channel(c, setups[c]);
       send_idle(c);
@@ -1357,10 +1477,15 @@ module corr_tb;
       $display("disable: channel %0d enabled %0d samples before a tick", c,
                epochs.next_start(current_session(c).enable_sample + 1) - current_session(c).enable_sample);
 
-    // Stop four running channels between epoch ticks, rewrite their phases and start them again
+    // Stop four running channels between epoch ticks, rewrite their phases and start them
+    // again. The BeiDou channels take a secondary bit index in another byte, because their
+    // secondary index has not moved since the start.
     first = current_session(0).first_sample();
     wait_sample(first + 5500);
     for (int c = 0; c < 4; c++) begin
+      channel_session s = current_session(c);
+      s.model.advance_to(sample);
+      if (setups[c].beidou) setups[c].period = moved_period(setups[c], s.model.period);
       disable_channel(c);
       send_idle(3 * c);
     end
