@@ -179,6 +179,16 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 191,605
      - :doc:`top_route`
+   * - ``corr_top`` ``r3`` with its ECO, not kept
+     - 99fdc93 (branch ``top-r3``)
+     - ECO on the routed database, GDS
+     - +1.636 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0
+     - 
+     - :doc:`top_route`
    * - flat timing, top ``r1`` with partition ``v2``
      - 77aedd7
      - flat, ss and ff, both modes
@@ -205,6 +215,16 @@ Records of the runs that decided something are linked in the last column. The pa
      - +0.224
      - 0
      - +0.084
+     - 
+     - 
+     - 
+     - :doc:`top_route`
+   * - flat timing, top ``r3`` ECO with partition ``eco``
+     - 99fdc93 (branch ``top-r3``)
+     - flat, ss and ff, func mode, FLAT FAIL (``u_part0`` clock +1.622 ns)
+     - +0.039
+     - 0
+     - +0.083
      - 
      - 
      - 

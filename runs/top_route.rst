@@ -140,6 +140,70 @@ The buffers across the SRAM row left their long nets unrouted or open, and the s
 The first ECO stays the top's final database, its script holds only the edits of that ECO, and the remaining slew, capacitance and clock slew misses are listed in signoff/pending.
 A third attempt would move the registers of the long net into the south channel and build the leaves of the read data registers with a smaller cluster diameter at the clock tree stage, which needs a new run from placement.
 
+Run r3
+------
+
+Run ``r3`` was the third attempt at the clock slew and the crossing net, rebuilt from placement with the scripts of commit 99fdc93 on the branch ``top-r3`` (4 threads, the floorplan of ``r2``).
+It made two changes to the hooks.
+
+- Placement repair puts a ``buf_8`` beside every register output with a load more than 300 um away across the SRAM row (59 registers), because the placement estimate of such a wire was about half of its routed load.
+- The clock tree hook cuts every leaf of the register tree that spans more than 150 um into halves until no group is wider, and gives each group but the nearest a copy of the leaf buffer on the same parent net (64 buffers), so the depth of the tree is kept.
+
+Global routing ended with no overflow (18.1% of the capacity used) after 17 extra iterations, and detailed routing with no violation after 72 minutes and five antenna rounds. The worst clock pin slew at tt, from the global route estimate, fell from 171 ps in ``r2`` to 128 ps, and from the flow's extraction of the routed database it was 123 ps with no pin over 130 ps.
+
+The first sign-off checks of its ECO found 93 nets without parasitics, all of them buffer nets that the hooks had named like their buffers (``cross_row6187`` as both a net and an instance).
+A SPEF name map gives both the same index, and the net then loses its parasitics. This was also the cause of the 7 open nets of the second ECO attempt above.
+The ECO now renames such nets first (105 nets), and the hooks on the branch name their nets apart.
+
+With the rename, ``signoff run --only antenna,parasitics,slack,clocks,electrical`` on the ECO database (``build/signoff/r3_eco``) gave:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 2 pins over; worst u_sec_port0/_58_/A1 1.542 ns (at most 1.5), ANTENNA_349/DIODE 1.542 ns (at most 1.5)
+   PASS  slack        42 of 42 items passed
+   FAIL  clocks       10 of 11 items passed
+           fail pending/slew/*: nothing fails under the pending row corr_top:clocks:slew/*: remove the row
+
+The clock slew and the crossing net were met. One other net was now over its slew limit: a ``buf_6`` in the north channel 634 um from its only load.
+
+Flat timing of this database (``build/flat_r3_eco``) met setup (+0.039 ns at ss) and hold (+0.460 ns at ss, +0.083 ns at ff), but put the registers of ``u_part0`` 1.622 ns after the top registers' mean at ss (0.510 ns at ff), while ``u_part1`` to ``u_part3`` stood at +0.017 to +0.069 ns, and the hold budgets of every south port group of ``u_part0`` failed.
+The clock net from ``clkbuf_1_0_1_clk`` to ``u_part0/clk`` was routed on met1 and met2 only, down through a gap between the SRAMs and along the south channel, 1,160 um of met2 and 1,243 um of met1 (0.44 pF), which left the pin at 1.94 ns of slew. In ``r2`` the same net ran 771 um on met3 (0.20 pF).
+The route guides show that the global router kept 207 of the 305 clock nets of the top on met1 and met2, although the routing hook asks for clock nets on met3 to met5, so that setting does not act as expected.
+The same database with the root clock buffer of the ECO left out (``TOP_ECO_ROOT_BUFFER=0``, ``build/flat_r3_eco_noroot``) put ``u_part1`` to ``u_part3`` 0.22 to 0.27 ns late at ss, so the root buffer is still needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco`` (final)
+     - ``r3`` with its ECO
+   * - Clock pin slew at tt (limit 150 ps)
+     - 184.9 ps, 7 pins over
+     - met (sign-off clocks check)
+   * - Pins over the slew limit at ss
+     - 2 (one net, 1.579 ns)
+     - 2 (one net, 1.542 ns)
+   * - Pins over the capacitance limit at ss
+     - 1 (206 fF against 194.1 fF)
+     - 0
+   * - Sign-off setup at ss, hold
+     - +1.689 ns, +0.071 ns
+     - +1.636 ns, +0.083 ns
+   * - ``u_part0`` registers from the top registers' mean, flat, ss and ff
+     - +0.117 ns, +0.007 ns
+     - +1.622 ns, +0.510 ns
+
+Run ``r3`` is not kept, because its flat timing fails. The ECO database of ``r2`` stays the final one, and the two misses stay open in signoff/pending after three attempts (two ECOs and this run).
+The next run needs the partition clock nets routed on met3 and above (the reason the router ignores the clock layer range is not found yet), and a repeater on the north-channel net above.
+A rebuild of ``r3`` from the branch with the renamed nets (``r4``) gave the same final report (setup +1.73 ns from the flow's extraction, 3 slew, 1 capacitance and 8 hold pins before the ECO) and the same route of the ``u_part0`` clock net, so the names do not change the result.
+
+.. image:: corr_top_r3.png
+   :width: 600
+   :alt: Routed top of run r3
+
 Final sign-off
 --------------
 
