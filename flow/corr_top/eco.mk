@@ -1,23 +1,37 @@
 # corr_top ECO on the routed database
 
 TOP_ECO_VARIANT ?= eco
+TOP_ECO_ROOT_BUFFER ?= 1
 TOP_ECO_SOURCE := $(TOP_RESULTS)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/corr_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SPEF_DIR := $(TOP_WORK)/objects/sky130hd/corr_top/$(TOP_ECO_VARIANT)/parasitics
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-TOP_ECO_RUN = ECO_SOURCE_ODB=$(TOP_ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
-	ECO_SDC_FILE=$(TOP_SDC_FILE) ECO_EDITS=$(TOP_PROJECT_DIR)/flow/scripts/top_eco_edits.tcl \
+TOP_ECO_RUN = TOP_ECO_ROOT_BUFFER=$(TOP_ECO_ROOT_BUFFER) \
+	ECO_SDC_FILE=$(TOP_SDC_FILE) \
 	ECO_TYPICAL_LIBS="$(TOP_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(TOP_WORK)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib $(TOP_PART_DIR)/corr_part_typical.lib" \
 	ECO_ROUTE_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_global_route.tcl \
 	ECO_PADDING_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_padding.tcl \
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/eco.tcl
 
+# The first pass makes the edits and times the nets that it changes by an
+# estimate. The second repairs again from the extraction of the first pass,
+# because an estimate missed the detour of a rerouted net in run r3
+# (runs/top_route.rst).
+TOP_ECO_FIRST = ECO_SOURCE_ODB=$(TOP_ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)/first \
+	ECO_EDITS=$(TOP_PROJECT_DIR)/flow/scripts/top_eco_edits.tcl
+TOP_ECO_SECOND = ECO_SOURCE_ODB=$(TOP_ECO_RESULTS)/6_0_eco_first.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)/second \
+	ECO_EDITS=
+
 .PHONY: top-eco
 
 top-eco: | $(TOP_RESULTS)/6_final.odb
-	@mkdir -p $(TOP_ECO_SPEF_DIR) $(TOP_ECO_RESULTS)
-	ECO_STAGE=extract $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract
-	ECO_STAGE=repair $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco
+	@mkdir -p $(TOP_ECO_SPEF_DIR)/first $(TOP_ECO_SPEF_DIR)/second $(TOP_ECO_RESULTS)
+	ECO_STAGE=extract $(TOP_ECO_FIRST) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract_first
+	ECO_STAGE=repair $(TOP_ECO_FIRST) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_first
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco_first.odb
+	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_0_eco_first.sdc
+	ECO_STAGE=extract $(TOP_ECO_SECOND) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract_second
+	ECO_STAGE=repair $(TOP_ECO_SECOND) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_second
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report
 	$(TOP_ECO_ORFS) do-gds

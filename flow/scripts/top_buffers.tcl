@@ -1,0 +1,206 @@
+# Top buffer edits
+
+# Buffer register outputs that cross the SRAM row
+# The row is about 420 um tall and no repeater can stand on it. The placement
+# estimate of such a wire was about half of its routed load, so a register
+# in the north channel was left driving 206 fF across u_gps_a against its
+# 194 fF limit (runs/top_route.rst). A buf_8 beside the register drives the
+# far loads instead.
+proc buffer_row_crossings {height} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set crossing 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set output [$inst findITerm Q]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lassign [$output getAvgXY] found qx qy
+        set far {}
+        foreach load [[$output getNet] getITerms] {
+            if {$load eq $output || ![$load isInputSignal]} continue
+            lassign [$load getAvgXY] found lx ly
+            if {abs($ly - $qy) > $height * $micron} {
+                lappend far [[$load getInst] getName]/[[$load getMTerm] getName]
+            }
+        }
+        if {![llength $far]} continue
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far \
+            -location [list [expr {$qx / double($micron)}] [expr {$qy / double($micron)}]] \
+            -buffer_name cross_row -net_name cross_row_net
+        incr crossing
+    }
+    puts "top_buffers: $crossing register outputs buffered across the SRAM row"
+}
+
+# Split wide leaves of the register tree
+# The read data registers stand in a thin row along the SRAM data pins, and
+# the builder's clusters there spread over up to 650 um, which left their
+# clock pins at 185 ps of slew at tt against 150 ps (runs/top_route.rst).
+# Each such leaf is cut in halves until no group spans more than the given
+# width and height together. The group nearest the leaf buffer keeps it, and
+# every other group gets a copy of that buffer on the same parent net, so the
+# depth of the tree is kept.
+proc load_span {loads} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_loads {loads span} {
+    lassign [load_span $loads] width height
+    if {$width + $height <= $span || [llength $loads] < 2} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set keyed [lmap load $loads { list $load {*}[lrange [$load getAvgXY] 1 2] }]
+    set sorted [lmap entry [lsort -integer -index $axis $keyed] { lindex $entry 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [split_loads [lrange $sorted $half end] $span]]
+}
+
+proc split_wide_leaves {span_um prefix} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set span [expr {$span_um * $micron}]
+
+    # Find the leaves: a clock buffer that drives register clock pins
+    set leaf_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+        if {![llength [lsearch -all -inline [lmap load $loads { [$load getMTerm] getName }] CLK]]} continue
+        lappend leaf_nets [list $net $driver $loads]
+    }
+
+    set split_count 0
+    foreach leaf $leaf_nets {
+        lassign $leaf net driver loads
+        set groups [split_loads $loads $span]
+        if {[llength $groups] < 2} continue
+        set leaf_buffer [$driver getInst]
+        set parent [[$leaf_buffer findITerm A] getNet]
+        lassign [$driver getAvgXY] found dx dy
+
+        # Keep the group nearest the leaf buffer on it
+        set keep ""
+        set keep_distance 0
+        set centres {}
+        foreach group $groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                lassign [$load getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set cx [expr {$sum_x / [llength $group]}]
+            set cy [expr {$sum_y / [llength $group]}]
+            lappend centres [list $cx $cy]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$keep eq "" || $distance < $keep_distance} {
+                set keep $group
+                set keep_distance $distance
+            }
+        }
+
+        # Give every other group a copy of the leaf buffer at its centre
+        foreach group $groups centre $centres {
+            if {$group eq $keep} continue
+            incr split_count
+            set name "${prefix}_$split_count"
+            while {[$block findInst $name] ne "NULL"} {
+                append name _
+            }
+            set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+            lassign $centre cx cy
+            $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $parent
+            [$copy findITerm X] connect $copy_net
+            foreach load $group {
+                $load disconnect
+                $load connect $copy_net
+            }
+        }
+        puts [format "top_buffers: %s split in %d groups, %.0f um wide" [$net getName] [llength $groups] \
+            [expr {[tcl::mathop::+ {*}[load_span $loads]] / double($micron)}]]
+    }
+    puts "top_buffers: $split_count leaf buffers added for wide leaves"
+}
+
+# Give each partition clock pin a driver beside it
+# The global router keeps its clock layer range only for clock nets that
+# reach no register clock pin, and a partition's clk pin counts as one. In
+# run r3 the tree net to the clk pins of u_part0 and u_part1 was therefore
+# routed as a signal, on met1 and met2 along the south channel (2.4 mm, 1.94
+# ns of slew at the pin, runs/top_route.rst). With a copy of its driver beside
+# each far pin, the long wire is on the parent net, which the router keeps on
+# met3 to met5. A driver left without loads is removed.
+proc drive_partition_clocks {partitions distance_um} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set added 0
+    foreach name $partitions {
+        set iterm [[$block findInst $name] findITerm clk]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} {
+            error "top_buffers: the clock net of $name/clk has no driving cell"
+        }
+        lassign [$iterm getAvgXY] found px py
+        lassign [$driver getAvgXY] found dx dy
+        set distance [expr {(abs($px - $dx) + abs($py - $dy)) / double($micron)}]
+        if {$distance <= $distance_um} continue
+
+        set driver_inst [$driver getInst]
+        set parent [[$driver_inst findITerm A] getNet]
+        if {$parent eq "NULL"} {
+            error "top_buffers: the driver [$driver_inst getName] of $name/clk has no input net"
+        }
+        set copy_name clkpin_$name
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] $copy_name]
+        $copy setLocation $px [expr {$py - round(10.0 * $micron)}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr added
+        puts [format "top_buffers: %s beside %s/clk, %.0f um from %s" $copy_name $name $distance [$driver_inst getName]]
+
+        # Remove a driver that has no load left
+        set loads 0
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} { incr loads }
+        }
+        if {!$loads && ![llength [$net getBTerms]]} {
+            puts "top_buffers: [$driver_inst getName] has no load left and is removed"
+            odb::dbInst_destroy $driver_inst
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "top_buffers: $added partition clock pins given a driver of their own"
+}
