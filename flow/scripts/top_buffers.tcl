@@ -204,3 +204,101 @@ proc drive_partition_clocks {partitions distance_um} {
     }
     puts "top_buffers: $added partition clock pins given a driver of their own"
 }
+
+# Split crowded branches of the register tree
+# Every copy that split_wide_leaves adds hangs on the parent branch net. In
+# the first ECO with it, the branch clknet_4_10__leaf_clk_regs took 17 copies,
+# 34 loads over 1.4 mm, and its 1.24 ns of slew clocked the FIFO of u_part3
+# 0.6 ns late, so the hold budget of three output groups of u_part3 failed in
+# flat timing (runs/top_route.rst). A branch with more loads than the given
+# count is cut in halves by position until no group has more, and every
+# group but the one nearest the branch buffer gets a copy of that buffer on
+# the same parent net.
+proc split_crowded_branches {max_loads prefix} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $max_loads} continue
+        set branch_buffer [$driver getInst]
+        if {![string match *clkbuf* [[$branch_buffer getMaster] getName]]} continue
+        if {[lsearch -exact [lmap load $loads { [$load getMTerm] getName }] CLK] >= 0} continue
+        set parent [[$branch_buffer findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+
+        # Halve the loads until every group is small enough
+        set groups [list $loads]
+        while {[tcl::mathfunc::max {*}[lmap group $groups { llength $group }]] > $max_loads} {
+            set next {}
+            foreach group $groups {
+                if {[llength $group] <= $max_loads} {
+                    lappend next $group
+                    continue
+                }
+                lassign [load_span $group] width height
+                set axis [expr {$width >= $height ? 1 : 2}]
+                set keyed [lmap load $group { list $load {*}[lrange [$load getAvgXY] 1 2] }]
+                set sorted [lmap entry [lsort -integer -index $axis $keyed] { lindex $entry 0 }]
+                set half [expr {[llength $sorted] / 2}]
+                lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+            }
+            set groups $next
+        }
+
+        # Keep the group nearest the branch buffer on it
+        lassign [$driver getAvgXY] found dx dy
+        set keep ""
+        set keep_distance 0
+        set centres {}
+        foreach group $groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                lassign [$load getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set cx [expr {$sum_x / [llength $group]}]
+            set cy [expr {$sum_y / [llength $group]}]
+            lappend centres [list $cx $cy]
+            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            if {$keep eq "" || $distance < $keep_distance} {
+                set keep $group
+                set keep_distance $distance
+            }
+        }
+
+        # Give every other group a copy of the branch buffer at its centre
+        foreach group $groups centre $centres {
+            if {$group eq $keep} continue
+            incr added
+            set name "${prefix}_$added"
+            while {[$block findInst $name] ne "NULL"} {
+                append name _
+            }
+            set copy [odb::dbInst_create $block [$branch_buffer getMaster] $name]
+            lassign $centre cx cy
+            $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $parent
+            [$copy findITerm X] connect $copy_net
+            foreach load $group {
+                $load disconnect
+                $load connect $copy_net
+            }
+        }
+        puts [format "top_buffers: %s split in %d groups of at most %d loads" [$net getName] [llength $groups] $max_loads]
+    }
+    puts "top_buffers: $added branch buffers added for crowded branches"
+}

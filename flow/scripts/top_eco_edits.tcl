@@ -42,12 +42,14 @@ if {$::env(TOP_ECO_ROOT_BUFFER)} {
     puts "top_eco: clock buffer [get_full_name $buffer] ahead of [$root_driver getName]"
 }
 
-# Buffer the register outputs that cross the SRAM row and split wide leaves
+# Buffer the register outputs that cross the SRAM row, split wide leaves and
+# the branches that they crowd
 # Both are done in the hooks of placement and clock tree, where they find more
 # room. Here they act only on a database built without them.
 source [file join [file dirname [info script]] top_buffers.tcl]
 buffer_row_crossings 300
 split_wide_leaves 150 clkleaf_eco
+split_crowded_branches 16 clkbranch_eco
 
 # Give each far SRAM clock pin a buffer of its own
 # The clock tree hook joins each SRAM clock pin to the nearest leaf net, and
