@@ -286,6 +286,28 @@ if {[info exists ::env(CHECK_TOP_ODB)] && $::env(CHECK_TOP_ODB) ne ""} {
     verdict "top: macro order" [expr {$placed_order eq $order}] "west to east: $placed_order"
     verdict "top: macro orientation" [expr {![llength $turned]}] \
         [expr {[llength $turned] ? [join $turned "; "] : "copy A R0, copy B MY"}]
+
+    # Measure the top's utilization of the core outside the macros
+    # The partitions and SRAMs fill most of the core, so the figure counts
+    # the top's own cells, without fill, decap and taps, against the core
+    # area that the macros leave free. No limit is set for it.
+    set top_core [$top getCoreArea]
+    set free_area [expr {[$top_core dx] * double([$top_core dy])}]
+    set top_cell_area 0.0
+    foreach inst [$top getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set box [$inst getBBox]
+            set free_area [expr {$free_area - [$box getDX] * double([$box getDY])}]
+            continue
+        }
+        if {[regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]} continue
+        set top_cell_area [expr {$top_cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set micron2 [expr {double([$top getDbUnitsPerMicron]) ** 2}]
+    puts [format "Top utilization: %.1f%% (%.0f um2 of cells in %.0f um2 of core outside the macros) in %s" \
+        [expr {100.0 * $top_cell_area / $free_area}] [expr {$top_cell_area / $micron2}] \
+        [expr {$free_area / $micron2}] $::env(CHECK_TOP_ODB)]
 }
 
 puts "$passed passed, $failed failed"
