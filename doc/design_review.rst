@@ -22,13 +22,13 @@ The last two columns name that test or run and its result at commit da217df or l
      - Serious
      - The budgets named no clock reference. Counted from the die pin, the feedthrough output of ``u_part3`` sees 4.9 ns outside, about 0.6 ns of wire and about 0.9 ns of clock route to its ``clk`` pin, 6.4 ns against a 6.0 ns budget.
      - Every budget counts from the mean clock arrival at the registers of its own level. The top's tree places partition registers within 0.15 ns of the top's mean at both corners.
-     - ``make flat-timing`` on both routed levels after their ECO stages: partition registers +0.117 to +0.134 ns from the top registers' mean at ss and +0.007 to +0.024 ns at ff, and every port group of all four instances within its budget (runs/rebudget.rst, runs/top_route.rst)
+     - ``make flat-timing`` on both routed levels after their ECO stages: partition registers +0.092 to +0.118 ns from the top registers' mean at ss and +0.001 to +0.014 ns at ff, and every port group of all four instances within its budget (runs/rebudget.rst, runs/top_route.rst)
      - Closed
    * - R2
      - Serious
      - Each pair of first budgets used the whole cycle. Two neighbours at 5.848 ns inside took 11.696 of 11.848 ns, leaving 0.15 ns for the channel, skew between levels and 0.18 ns of OCV. Hold had minimums of 0 ns on both sides.
      - Feedthrough 6.2 ns each side (5.65 ns inside). South ports 7.0 ns in the partition, with the top's own side held to 6.7 ns. Minimum delays of -0.2 ns on every input and output.
-     - ``make flat-timing``: setup at ss +0.224 ns and hold +0.498 ns at ss and +0.084 ns at ff in both modes, smallest port margins +0.479 ns for setup and +0.216 ns for hold. The rebudget record holds the single change and the flat figures before and after it
+     - ``make flat-timing``: setup at ss +0.224 ns and hold +0.463 ns at ss and +0.057 ns at ff in both modes, smallest port margins +0.480 ns for setup and +0.106 ns for hold. The rebudget record holds the single change and the flat figures before and after it
      - Closed
    * - R3
      - Serious
@@ -40,7 +40,7 @@ The last two columns name that test or run and its result at commit da217df or l
      - Serious
      - The SRAM Liberty view is typical only. Typical plus 10% does not model ss at 1.60 V and 100 C, where sky130hd cells are 1.7 to 2 times slower, on the half-cycle read data path.
      - At ss the SRAM arcs are derated by the cells' ss to tt ratio (about 2) and the results are marked as estimates. The half cycle still leaves about 4 ns. A capture one edge later is the fallback.
-     - ``make flat-timing``: every SRAM read data path at ss with the 2.2 late derate, at least +3.78 ns of setup slack to the top's read data register and +4.78 ns on to the partition's word register, marked as estimates
+     - ``make flat-timing``: every SRAM read data path at ss with the 2.2 late derate, at least +3.91 ns of setup slack to the top's read data register and +4.75 ns on to the partition's word register, marked as estimates
      - Closed
    * - R5
      - Serious

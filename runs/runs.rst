@@ -169,7 +169,7 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 190,962
      - :doc:`top_route`
-   * - ``corr_top`` ``eco``
+   * - ``corr_top`` first ``eco``, replaced
      - ff3976a
      - ECO on the routed database, GDS
      - +1.891 (sign-off)
@@ -187,6 +187,36 @@ Records of the runs that decided something are linked in the last column. The pa
      - +0.083 (sign-off)
      - 0
      - 0
+     - 
+     - :doc:`top_route`
+   * - ``corr_top`` ``r2`` with the two-pass ECO ``eco3``, not kept
+     - 471dcb5
+     - ECO on the routed database, GDS
+     - +1.587 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 
+     - 
+     - :doc:`top_route`
+   * - ``corr_top`` ``r2`` with the two-pass ECO ``eco4``, final ``eco``
+     - 4e340ed
+     - ECO on the routed database, GDS, SIGNOFF PASS
+     - +1.668 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0
+     - 194,383
+     - :doc:`top_route`
+   * - ``corr_top`` ``r5``, clock fixes on the placement of ``r3``
+     - 84f8a11 (branch ``top-close``)
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
      - 
      - :doc:`top_route`
    * - flat timing, top ``r1`` with partition ``v2``
@@ -225,6 +255,26 @@ Records of the runs that decided something are linked in the last column. The pa
      - +0.039
      - 0
      - +0.083
+     - 
+     - 
+     - 
+     - :doc:`top_route`
+   * - flat timing, top ``eco3`` with partition ``eco``
+     - 471dcb5
+     - flat, ss and ff, both modes, FLAT FAIL (three hold budgets of ``u_part3`` at ss)
+     - +0.224
+     - 0
+     - +0.044
+     - 
+     - 
+     - 
+     - :doc:`top_route`
+   * - flat timing, top final ``eco`` with partition ``eco``
+     - 51e8fae
+     - flat, ss and ff, both modes, FLAT PASS
+     - +0.224
+     - 0
+     - +0.057
      - 
      - 
      - 

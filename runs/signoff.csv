@@ -17,16 +17,16 @@ corr_part,wire_length_um,2.32771e+06
 corr_top,bench_channel_samples_per_cycle,1
 corr_top,bench_cycles,180846
 corr_top,bench_feedthrough_cycles,4
-corr_top,cell_area_um2,191605
+corr_top,cell_area_um2,194383
 corr_top,core_area_um2,6.85218e+06
 corr_top,die_area_um2,6.97721e+06
 corr_top,excepted_endpoints,8
 corr_top,exceptions,6
-corr_top,hold_slack_ns,0.071364
+corr_top,hold_slack_ns,0.057109
 corr_top,max_delays_ns,5
 corr_top,period_ns,12.218
-corr_top,power_mw,357.755
-corr_top,setup_slack_ns,1.68946
+corr_top,power_mw,359.232
+corr_top,setup_slack_ns,1.66811
 corr_top,synth_cells,5366
 corr_top,timed_endpoints,21288
-corr_top,wire_length_um,1.46165e+06
+corr_top,wire_length_um,1.47149e+06

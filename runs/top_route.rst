@@ -204,7 +204,95 @@ A rebuild of ``r3`` from the branch with the renamed nets (``r4``) gave the same
    :width: 600
    :alt: Routed top of run r3
 
+Sign-off of the first ECO
+-------------------------
+
+``signoff run signoff/corr_top.toml --record`` at 8bf65b0 on the first ``eco`` database, with the partition signed off at its own level, gave SIGNOFF OPEN: 28 checks passed, among them slack (setup +1.689 ns, hold +0.071 ns), DRC, LVS, antenna, IR drop (0.039%), levels and the bench, and clocks and electrical are open under their rows of signoff/pending. The power of the whole bank on the bench's workload is 357.8 mW, each partition copy counted with its own run's power.
+
+Fourth attempt: the ECO in two passes
+-------------------------------------
+
+The fourth attempt went back to the routed database of run ``r2`` and put the edits of run ``r3`` into the ECO script, through procedures that the hooks share (``flow/scripts/top_buffers.tcl``).
+The ECO now runs twice.
+The first pass makes the edits and times the nets that it changes by an estimate, and the second repairs again from an extraction of the first pass's routes, because in run ``r3`` a ``buf_4`` that the first pass only resized to a ``buf_6`` kept a 634 um detoured net at 1.542 ns of slew.
+
+The first try (variant ``eco3``, 471dcb5) put a ``buf_8`` beside the 19 register outputs that cross the SRAM row and split 34 wide leaves with 59 copies of their leaf buffers.
+``signoff run --only antenna,parasitics,slack,clocks,electrical`` met clocks and electrical, with setup +1.587 ns and hold +0.057 ns, but flat timing failed the hold budget of three output groups of ``u_part3`` at ss:
+
+.. code-block:: text
+
+   FAIL u_part3 measurements hold: outside part -0.371 ns against the budget -0.300 ns
+   FAIL u_part3 gps request hold: outside part -0.309 ns against the budget -0.300 ns
+   FAIL u_part3 bds request hold: outside part -0.399 ns against the budget -0.300 ns
+
+Every copy of a leaf buffer hangs on the parent branch net.
+``clknet_4_10__leaf_clk_regs`` took 17 of them, 34 loads over 1.4 mm, and drove 0.836 pF at 1.24 ns of slew, so the FIFO of ``u_part3`` under it was clocked up to 0.6 ns after the top registers' mean.
+The second try (variant ``eco4``, 4e340ed) also cuts every branch with more than 16 loads into groups, each with a copy of the branch buffer on the same parent net (9 branches, 10 buffers).
+It is the top's final ``eco`` database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First ECO
+     - ``eco3``
+     - ``eco4`` (final)
+   * - Clock pin slew at tt (limit 150 ps)
+     - 184.9 ps, 7 pins over
+     - met
+     - 90.3 ps
+   * - Worst slew at ss (limit 1.5 ns)
+     - 1.579 ns
+     - met
+     - 1.238 ns
+   * - Pins over the capacitance limit at ss
+     - 1
+     - 0
+     - 0
+   * - Sign-off setup at ss, hold
+     - +1.689 ns, +0.071 ns
+     - +1.587 ns, +0.057 ns
+     - +1.668 ns, +0.057 ns
+   * - Partition registers from the top registers' mean, flat, ss and ff
+     - +0.117 to +0.134 ns, +0.007 to +0.024 ns
+     - +0.025 to +0.046 ns, -0.024 to -0.008 ns
+     - +0.092 to +0.118 ns, +0.001 to +0.014 ns
+   * - Flat timing
+     - FLAT PASS
+     - FLAT FAIL, three hold budgets of ``u_part3`` at ss
+     - FLAT PASS
+
+Trial of the clock fixes at global routing
+------------------------------------------
+
+Beside the ECO, the cause of the clock routes of run ``r3`` was traced on its placement (branch ``top-close``, work folder ``corr_top_r5``), with test sessions of the global router that printed the route guides of every clock net.
+
+- The first global route keeps every clock net that reaches no register clock pin on met3 to met5. A net that ends on a partition's ``clk`` pin counts as a leaf and takes the signal layers.
+- With the pin access that the flow computes first, the route had overflow and needed 18 extra rounds, and those rounds moved the clock net to ``u_part0`` and ``u_part1`` off met3, down through the gaps of the SRAM row and back on met1 and met2 (1,199 um and 1,227 um of guides). Without a reserve on met1 to met3 the route needed 6 rounds and kept that net on met3 and met4.
+- The global router's diode repair also routed the clock nets that got a diode again on met1 and met2. Repair by jumpers only kept their layers and left 294 nets for the diodes after detailed routing.
+- A ``clkbuf_16`` beside the ``clk`` pin of all four partitions, in place of two, put the four partitions within 0.02 ns of each other, +0.11 to +0.13 ns at ss and +0.05 to +0.06 ns at ff from the top registers' mean on global route parasitics.
+
+These changes stay on the branch, because the final database keeps the placement and clock tree of run ``r2`` and ``make signoff`` must rebuild it from the committed hooks.
+The branch's detailed route was started but is not part of any result here.
+
 Final sign-off
 --------------
 
-``signoff run signoff/corr_top.toml --record`` on the ``eco`` database, with the partition signed off at its own level, gave SIGNOFF OPEN: 28 checks passed, among them slack (setup +1.689 ns, hold +0.071 ns), DRC, LVS, antenna, IR drop (0.039%), levels and the bench, and clocks and electrical are open under their rows of signoff/pending. The power of the whole bank on the bench's workload is 357.8 mW, each partition copy counted with its own run's power.
+``signoff run signoff/corr_top.toml --record`` at 51e8fae on the final ``eco`` database, with the partition signed off at its own level (8bf65b0), gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 64 s
+   PASS  electrical   19 of 19 items passed, 100 s
+   PASS  slack        42 of 42 items passed, 104 s
+   PASS  clocks       10 of 10 items passed, 206 s
+   PASS  ir           2 of 2 items passed, 382 s
+   PASS  lvs          12 of 12 items passed, 545 s
+   PASS  drc          3 of 3 items passed, 784 s
+   figures: ... power_mw=359.23 period_ns=12.218 setup_slack_ns=1.6681 hold_slack_ns=0.057109 ...
+   SIGNOFF PASS corr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+IR drop was 0.039% (VSS) and 0.033% (VDD), and the bank's power on the bench's workload 359.2 mW.
+``make flat-timing`` on the same exports gave FLAT PASS in both modes at ss and ff (setup +0.224 ns, hold +0.463 ns at ss and +0.057 ns at ff, smallest port margins +0.480 ns for setup and +0.106 ns for hold), and ``make check-floorplan`` measured the top's cells at 14.4% of the core outside the macros.
+``make signoff``, which rebuilds both levels from a clean checkout, was not run in one piece.
+
