@@ -65,6 +65,61 @@ proc split_loads {loads span} {
         [split_loads [lrange $sorted $half end] $span]]
 }
 
+# Drive every group but the one nearest the driver from a copy of it
+# Each copy stands at the centre of its group, on the driver's input net, so
+# the depth of the tree is kept. Returns the count of copies so far.
+proc copy_driver_to_groups {driver groups prefix count} {
+    set block [ord::get_db_block]
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    lassign [$driver getAvgXY] found dx dy
+
+    # Keep the group nearest the driver on it
+    set keep ""
+    set keep_distance 0
+    set centres {}
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            lassign [$load getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set cx [expr {$sum_x / [llength $group]}]
+        set cy [expr {$sum_y / [llength $group]}]
+        lappend centres [list $cx $cy]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$keep eq "" || $distance < $keep_distance} {
+            set keep $group
+            set keep_distance $distance
+        }
+    }
+
+    # Give every other group a copy at its centre
+    foreach group $groups centre $centres {
+        if {$group eq $keep} continue
+        incr count
+        set name "${prefix}_$count"
+        while {[$block findInst $name] ne "NULL"} {
+            append name _
+        }
+        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+        lassign $centre cx cy
+        $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $copy_net
+        foreach load $group {
+            $load disconnect
+            $load connect $copy_net
+        }
+    }
+    return $count
+}
+
 proc split_wide_leaves {span_um prefix} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -93,116 +148,11 @@ proc split_wide_leaves {span_um prefix} {
         lassign $leaf net driver loads
         set groups [split_loads $loads $span]
         if {[llength $groups] < 2} continue
-        set leaf_buffer [$driver getInst]
-        set parent [[$leaf_buffer findITerm A] getNet]
-        lassign [$driver getAvgXY] found dx dy
-
-        # Keep the group nearest the leaf buffer on it
-        set keep ""
-        set keep_distance 0
-        set centres {}
-        foreach group $groups {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach load $group {
-                lassign [$load getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set cx [expr {$sum_x / [llength $group]}]
-            set cy [expr {$sum_y / [llength $group]}]
-            lappend centres [list $cx $cy]
-            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-            if {$keep eq "" || $distance < $keep_distance} {
-                set keep $group
-                set keep_distance $distance
-            }
-        }
-
-        # Give every other group a copy of the leaf buffer at its centre
-        foreach group $groups centre $centres {
-            if {$group eq $keep} continue
-            incr split_count
-            set name "${prefix}_$split_count"
-            while {[$block findInst $name] ne "NULL"} {
-                append name _
-            }
-            set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-            lassign $centre cx cy
-            $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
-            $copy setPlacementStatus PLACED
-            set copy_net [odb::dbNet_create $block ${name}_net]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $parent
-            [$copy findITerm X] connect $copy_net
-            foreach load $group {
-                $load disconnect
-                $load connect $copy_net
-            }
-        }
+        set split_count [copy_driver_to_groups $driver $groups $prefix $split_count]
         puts [format "top_buffers: %s split in %d groups, %.0f um wide" [$net getName] [llength $groups] \
             [expr {[tcl::mathop::+ {*}[load_span $loads]] / double($micron)}]]
     }
     puts "top_buffers: $split_count leaf buffers added for wide leaves"
-}
-
-# Give each partition clock pin a driver beside it
-# The global router keeps its clock layer range only for clock nets that
-# reach no register clock pin, and a partition's clk pin counts as one. In
-# run r3 the tree net to the clk pins of u_part0 and u_part1 was therefore
-# routed as a signal, on met1 and met2 along the south channel (2.4 mm, 1.94
-# ns of slew at the pin, runs/top_route.rst). With a copy of its driver beside
-# each far pin, the long wire is on the parent net, which the router keeps on
-# met3 to met5. A driver left without loads is removed.
-proc drive_partition_clocks {partitions distance_um} {
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set added 0
-    foreach name $partitions {
-        set iterm [[$block findInst $name] findITerm clk]
-        set net [$iterm getNet]
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq ""} {
-            error "top_buffers: the clock net of $name/clk has no driving cell"
-        }
-        lassign [$iterm getAvgXY] found px py
-        lassign [$driver getAvgXY] found dx dy
-        set distance [expr {(abs($px - $dx) + abs($py - $dy)) / double($micron)}]
-        if {$distance <= $distance_um} continue
-
-        set driver_inst [$driver getInst]
-        set parent [[$driver_inst findITerm A] getNet]
-        if {$parent eq "NULL"} {
-            error "top_buffers: the driver [$driver_inst getName] of $name/clk has no input net"
-        }
-        set copy_name clkpin_$name
-        set copy [odb::dbInst_create $block [$driver_inst getMaster] $copy_name]
-        $copy setLocation $px [expr {$py - round(10.0 * $micron)}]
-        $copy setPlacementStatus PLACED
-        set copy_net [odb::dbNet_create $block ${copy_name}_net]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $parent
-        [$copy findITerm X] connect $copy_net
-        $iterm disconnect
-        $iterm connect $copy_net
-        incr added
-        puts [format "top_buffers: %s beside %s/clk, %.0f um from %s" $copy_name $name $distance [$driver_inst getName]]
-
-        # Remove a driver that has no load left
-        set loads 0
-        foreach other [$net getITerms] {
-            if {![$other isOutputSignal]} { incr loads }
-        }
-        if {!$loads && ![llength [$net getBTerms]]} {
-            puts "top_buffers: [$driver_inst getName] has no load left and is removed"
-            odb::dbInst_destroy $driver_inst
-            odb::dbNet_destroy $net
-        }
-    }
-    puts "top_buffers: $added partition clock pins given a driver of their own"
 }
 
 # Split crowded branches of the register tree
@@ -254,50 +204,7 @@ proc split_crowded_branches {max_loads prefix} {
             set groups $next
         }
 
-        # Keep the group nearest the branch buffer on it
-        lassign [$driver getAvgXY] found dx dy
-        set keep ""
-        set keep_distance 0
-        set centres {}
-        foreach group $groups {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach load $group {
-                lassign [$load getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set cx [expr {$sum_x / [llength $group]}]
-            set cy [expr {$sum_y / [llength $group]}]
-            lappend centres [list $cx $cy]
-            set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-            if {$keep eq "" || $distance < $keep_distance} {
-                set keep $group
-                set keep_distance $distance
-            }
-        }
-
-        # Give every other group a copy of the branch buffer at its centre
-        foreach group $groups centre $centres {
-            if {$group eq $keep} continue
-            incr added
-            set name "${prefix}_$added"
-            while {[$block findInst $name] ne "NULL"} {
-                append name _
-            }
-            set copy [odb::dbInst_create $block [$branch_buffer getMaster] $name]
-            lassign $centre cx cy
-            $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
-            $copy setPlacementStatus PLACED
-            set copy_net [odb::dbNet_create $block ${name}_net]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $parent
-            [$copy findITerm X] connect $copy_net
-            foreach load $group {
-                $load disconnect
-                $load connect $copy_net
-            }
-        }
+        set added [copy_driver_to_groups $driver $groups $prefix $added]
         puts [format "top_buffers: %s split in %d groups of at most %d loads" [$net getName] [llength $groups] $max_loads]
     }
     puts "top_buffers: $added branch buffers added for crowded branches"
