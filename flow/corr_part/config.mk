@@ -58,6 +58,8 @@ export POST_CTS_TCL = $(HOOKS_DIR)/part_cts_repair.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/part_global_route.tcl
-# Repair antennas after detailed routing only. At global routing the repair
-# ran for over 40 minutes without finishing (runs/part_route.rst).
+# Repair antennas by jumpers after global routing, and by diodes after
+# detailed routing. The global router's diode repair ran for over 40 minutes
+# without finishing (runs/part_route.rst).
 export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/antenna_jumpers.tcl
