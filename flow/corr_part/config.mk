@@ -26,7 +26,7 @@ export SYNTH_OPERATIONS_ARGS = -booth
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-export NUM_CORES = 6
+export NUM_CORES = 8
 export OR_SEED = 1
 
 # Floorplan
