@@ -72,3 +72,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_channel_samples_per_cycle"
 min = 1.0
+
+# Outline of the partition row with 25 um channels over the SRAM strip, with
+# the RTL frozen (die 4,232.92 x 1,648.32 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6980000
