@@ -165,21 +165,33 @@ part-handoff: | $(PART_RESULTS)/6_final.odb
 
 # Rebuild both levels from the sources and judge them
 # Each level is judged after its ECO stage. The partition's views for the top
-# are written from its ECO database.
+# are written from its ECO database. Every stage is built only when its
+# database is missing, so a run that stops resumes from the last saved stage.
 PART_ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
-signoff:
-	$(MAKE) part-final
+.PHONY: signoff-build signoff-judge
+
+signoff-build:
+	$(MAKE) $(PART_RESULTS)/6_final.odb
 	$(MAKE) part-eco
 	$(MAKE) PART_VARIANT=eco part-handoff
-	$(MAKE) top-finish
-	$(MAKE) top-eco
-	signoff run signoff/corr_part.toml
-	signoff run signoff/corr_top.toml
-	$(MAKE) FLAT_PART_SIGNOFF=$(ROOT)/build/signoff/corr_part FLAT_TOP_SIGNOFF=$(ROOT)/build/signoff/corr_top flat-timing
+	$(MAKE) $(TOP_RESULTS)/6_final.odb
+	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
+
+signoff-judge:
+	signoff run signoff/corr_part.toml --record
+	signoff run signoff/corr_top.toml --record
+	$(MAKE) FLAT_PART_SIGNOFF=$(ROOT)/build/signoff/corr_part FLAT_TOP_SIGNOFF=$(ROOT)/build/signoff/corr_top \
+		FLAT_TOP_RESULTS=$(TOP_ECO_RESULTS) flat-timing
 	$(MAKE) CHECK_PLACED=../eco/6_final.odb CHECK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb check-floorplan
 	$(MAKE) SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_PART_ODB=$(PART_ECO_RESULTS)/6_final.odb scan-sim
 	$(MAKE) reset-sim
 	$(MAKE) latency-sim
+	$(MAKE) TOP_REPORT_RESULTS=$(TOP_ECO_RESULTS) TOP_REPORT_SIGNOFF=$(ROOT)/build/signoff/corr_top top-report
+	@echo "signoff: both levels built, judged and checked"
+
+signoff:
+	$(MAKE) signoff-build
+	$(MAKE) signoff-judge
 
 # Continuous integration
 # The bench runs alone, because its 40 s limit counts simulation time, which a
@@ -210,7 +222,7 @@ ci-early:
 	$(MAKE) TOP_WORK=$(CI_TOP_WORK) TOP_PART_DIR=$(CI_ABSTRACT) top-synth > $(CI_LOGS)/ci_top_synth.log 2>&1 \
 		|| (tail -n 30 $(CI_LOGS)/ci_top_synth.log; exit 1)
 	signoff run signoff/corr_top.toml --early $(CI_TOP_WORK)/results/sky130hd/corr_top/base/1_2_yosys.v \
-		-D part_dir=$(CI_ABSTRACT) -D views_dir=$(CI_TOP_WORK)/views --out $(CI_SIGNOFF)/ci_early_top
+		-D part_dir=$(CI_ABSTRACT) --out $(CI_SIGNOFF)/ci_early_top
 
 ci:
 	@mkdir -p $(CI_SIGNOFF)

@@ -72,5 +72,8 @@ The scan ports now take 20.0 ns in the shift mode, because the top's scan pins a
 The measurement and table request outputs hold for 0.3 ns (a minimum output delay of -0.3 ns), because the top's capture registers of these ports were clocked up to 0.25 ns after the partition's mean at ff.
 In the functional mode, where the scan pins carry no data, the top takes 4.0 ns at its scan pins so that every partition pin stays inside the partition's 7.0 ns.
 
-The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition, the end of their tables, which no cell meets.
-The top's flow and its sign-off read run-time copies of the views without that limit (``scripts/top_sram_views.py``), so these pins are held to the library's default of 0.5 ns, and the copies of the LEF give every SRAM input an antenna gate area of 0.06 um2.
+The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition.
+The top's flow and its sign-off read the PDK's own SRAM views unchanged.
+Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by an ``inv_8`` beside that, so the pair keeps the polarity and gives the pin a sharp edge.
+Both cells are placed at the floorplan and fixed, and the ``clkinv_16`` and the two short nets are marked dont_touch, so no later repair changes them.
+The PDK LEF gives the SRAM inputs no antenna gate area, so the antenna checks do not see these pins as gates, and the nets to them are a few microns long.

@@ -27,7 +27,7 @@ FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v) $
 FLAT_TOP_SPEF_SS ?= $(firstword $(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/ss_100C_1v60.spef) $(wildcard $(FLAT_TOP_RESULTS)/6_final.spef))
 FLAT_TOP_SPEF_FF ?= $(firstword $(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/ff_n40C_1v95.spef) $(wildcard $(FLAT_TOP_RESULTS)/6_final.spef))
 
-FLAT_SRAM_LIBS ?= $(wildcard $(FLAT_ROOT)/build/corr_top/views/*.lib)
+FLAT_SRAM_LIBS ?= $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
 FLAT_BUDGETS ?= $(FLAT_ROOT)/signoff/corr_part.toml
 
 FLAT_INPUTS = FLAT_PART_NETLIST="$(FLAT_PART_NETLIST)" FLAT_PART_SPEF_SS="$(FLAT_PART_SPEF_SS)" \

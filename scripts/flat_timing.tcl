@@ -146,7 +146,7 @@ foreach {label file needed} [list \
     }
 }
 if {![llength $sram_libs]} {
-    fail "missing SRAM Liberty: none given and none in build/corr_top/views"
+    fail "missing SRAM Liberty: none given"
     incr missing
 }
 foreach lib $sram_libs {

@@ -1,56 +1,49 @@
-"""Top layout picture
+# Top layout picture
 
-Renders a DEF of corr_top with its LEF views to a PNG, so that the floorplan
-can be checked by eye. Run as:
-klayout -zz -r top_image.py -rd design=DEF -rd lefs="LEF ..." -rd png=PNG
-"""
+import os
 import pya
 
-# Colour, stipple and visibility of the layers that show the floorplan
-STYLE = {
-    'OUTLINE': (0x202020, 1),
-    'PLACEMENT_BLK': (0x808080, 9),
-    'met5': (0xf0a0a0, 12),
-    'met4.PIN': (0xe0a030, 0),
-    'met2.PIN': (0x2050d0, 0),
-    'met3.PIN': (0x20a040, 0),
+# Read the boxes into one layer per class, drawn in this order
+colors = {
+    'die': 0x000000, 'partition': 0xe8e8e8, 'sram': 0xd8c8a8, 'logic': 0xb0c4de, 'buffer': 0x9acd32,
+    'flop': 0x4169e1, 'diode': 0x8b4513, 'sram_driver': 0xff00ff, 'clock_buffer': 0xff0000,
+    'clock_wire': 0xff8c00,
 }
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell('corr_top')
+layers = {name: layout.layer(index, 0) for index, name in enumerate(colors, start=1)}
+with open(boxes) as stream:
+    for line in stream:
+        name, *corners = line.split()
+        x1, y1, x2, y2 = (float(value) for value in corners)
+        shape = pya.DBox(x1, y1, x2, y2)
+        if name == 'clock_wire':
+            # Widen the wires so that they show at 2 um a pixel
+            shape = shape.enlarged(0.6, 0.6)
+        top.shapes(layers[name]).insert(shape.to_itype(layout.dbu))
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = 'OUTLINE'
-
-# Load the layout and show every level of hierarchy
+# Draw the classes with solid fills on white, outlines for the blocks
 view = pya.LayoutView()
 view.set_config('background-color', '#ffffff')
 view.set_config('grid-visible', 'false')
-view.set_config('text-visible', 'false')
-index = view.load_layout(design, options, True)
+index = view.create_layout(True)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell = view.active_cellview().layout().top_cell()
+for position, (name, color) in enumerate(colors.items(), start=1):
+    node = pya.LayerPropertiesNode()
+    node.source = f'{position}/0@{index + 1}'
+    node.fill_color = color
+    node.frame_color = 0x404040 if name in ('partition', 'sram') else color
+    node.dither_pattern = 1 if name == 'die' else 0
+    node.name = name
+    view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_fit()
-print("top_image: loaded", design)
 
-# Apply the layer style
-layout = view.cellview(index).layout()
-layer = view.begin_layers()
-while not layer.at_end():
-    name = layout.get_info(layer.current().layer_index()).name
-    props = layer.current().dup()
-    style = STYLE.get(name)
-    props.visible = style is not None
-    if style:
-        props.fill_color, props.dither_pattern = style
-        props.frame_color = style[0]
-    view.set_layer_properties(layer, props)
-    layer.next()
-
-# Write the picture at about 2 um a pixel
+# Write the picture at about 3 um a pixel
 box = layout.top_cell().dbbox()
-width = int(box.width() / 2.0)
-height = int(box.height() / 2.0)
+width = int(box.width() / 3.0)
+height = int(box.height() / 3.0)
 view.resize(width, height)
 view.zoom_box(box)
 view.save_image(png, width, height)

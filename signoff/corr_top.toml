@@ -7,7 +7,6 @@ patience = 3
 
 [vars]
 part_dir = "build/corr_part/abstract"
-views_dir = "build/corr_top/views"
 top_dir = "build/corr_top"
 top_variant = "eco"
 
@@ -24,18 +23,11 @@ sdc = ["constraints/corr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/corr_top_shift.sdc"]
 
-# SRAM run-time views: input pins with antenna gate areas, and the address and
-# mask pins held to the library's 0.5 ns default transition in place of the
-# 0.04 ns end of their tables (scripts/top_sram_views.py)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$views_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = "$views_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "$views_dir/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-lib = "$views_dir/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
 
 [[macro]]
 name = "corr_part"

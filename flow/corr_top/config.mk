@@ -10,10 +10,9 @@ include $(dir $(DESIGN_CONFIG))common.mk
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
 export SDC_FILE      = $(TOP_SDC_FILE)
 
-# SRAM views: run-time copies with antenna gate areas and without the address slew limit
-TOP_VIEWS_DIR = $(WORK_HOME)/views
-TOP_SRAM_LEFS = $(foreach m,$(TOP_SRAMS),$(TOP_VIEWS_DIR)/$(m).lef)
-TOP_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(TOP_VIEWS_DIR)/$(m).lib)
+# SRAM views of the PDK
+TOP_SRAM_LEFS = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(m).lef)
+TOP_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 
 export ADDITIONAL_LEFS = $(TOP_SRAM_LEFS) $(TOP_PART_LEF)
 export ADDITIONAL_LIBS = $(TOP_SRAM_LIBS) $(TOP_PART_SLOW_LIB)
@@ -74,9 +73,19 @@ export TOP_SDC_PATH = $(TOP_SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
-# Partitions whose registers the flat timing of the first routed top found
-# more than 0.1 ns early at ff; each gets a clock buffer at its clk pin
-export TOP_PART_CLOCK_DELAY = u_part2 u_part3
+# Sink clusters of at most 16 registers within 50 um
+# The builder's own search chose 20 and 50 um in run r2, and one leaf of the
+# south channel still spread over 640 um (runs/top_route.rst). The clock tree
+# hook splits any leaf wider than 150 um that remains.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 50
+# Partitions that get a clock buffer beside their clk pin: all four, so that
+# the tree's long wires to them are clock nets of their own
+export TOP_PART_CLOCK_DELAY = $(TOP_PARTITIONS)
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl
+# Repair antennas by jumpers after global routing, and by diodes after
+# detailed routing, so that no clock net is routed again off its layers
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/antenna_jumpers.tcl

@@ -8,7 +8,7 @@ TOP_ECO_SPEF_DIR := $(TOP_WORK)/objects/sky130hd/corr_top/$(TOP_ECO_VARIANT)/par
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 TOP_ECO_RUN = TOP_ECO_ROOT_BUFFER=$(TOP_ECO_ROOT_BUFFER) \
 	ECO_SDC_FILE=$(TOP_SDC_FILE) \
-	ECO_TYPICAL_LIBS="$(TOP_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(TOP_WORK)/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib $(TOP_PART_DIR)/corr_part_typical.lib" \
+	ECO_TYPICAL_LIBS="$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib) $(TOP_PART_DIR)/corr_part_typical.lib" \
 	ECO_ROUTE_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_global_route.tcl \
 	ECO_PADDING_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_padding.tcl \
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/eco.tcl
@@ -25,6 +25,10 @@ TOP_ECO_SECOND = ECO_SOURCE_ODB=$(TOP_ECO_RESULTS)/6_0_eco_first.odb ECO_SPEF_DI
 .PHONY: top-eco
 
 top-eco: | $(TOP_RESULTS)/6_final.odb
+	rm -f $(TOP_ECO_RESULTS)/6_final.gds
+	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: | $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(TOP_ECO_SPEF_DIR)/first $(TOP_ECO_SPEF_DIR)/second $(TOP_ECO_RESULTS)
 	ECO_STAGE=extract $(TOP_ECO_FIRST) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract_first
 	ECO_STAGE=repair $(TOP_ECO_FIRST) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_first

@@ -14,17 +14,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
 	$(foreach v,$(TOP_INPUTS),$(v)="$(strip $($(v)))")
 
-.PHONY: top-views top-outline top-synth top-floorplan top-place top-cts top-route top-finish \
+.PHONY: top-outline top-synth top-floorplan top-place top-cts top-route top-finish \
 	top-timing top-image top-clean-floorplan top-clean
-
-# Rewrite the SRAM views only when the script changes, so that synthesis stays current
-TOP_VIEW_FILES = $(foreach m,$(TOP_SRAMS),$(TOP_WORK)/views/$(m).lef $(TOP_WORK)/views/$(m).lib)
-top-views: $(TOP_VIEW_FILES)
-
-$(TOP_VIEW_FILES) &: $(TOP_PROJECT_DIR)/scripts/top_sram_views.py
-	@mkdir -p $(TOP_WORK)
-	python3 $(TOP_PROJECT_DIR)/scripts/top_sram_views.py --sram-dir $(TOP_SRAM_DIR) \
-		--output $(TOP_WORK)/views $(TOP_SRAMS)
 
 # Derive the die from the partition and SRAM sizes. A changed outline takes
 # effect once the floorplan is built again (make top-clean-floorplan).
@@ -42,7 +33,7 @@ $(TOP_WORK)/outline.mk: $(TOP_PART_LEF) $(TOP_FLOW_DIR)/common.mk $(TOP_PROJECT_
 # Each stage starts from the saved database of the stage before it and
 # builds that stage first only when its database is missing, so that an edit
 # to a later hook reruns only the stages from that hook on.
-top-synth: top-views
+top-synth:
 	$(TOP_ORFS) synth
 
 $(TOP_RESULTS)/1_synth.odb:
@@ -90,20 +81,39 @@ top-timing:
 		TOP_REPORT_DIR=$(TOP_WORK)/timing RUN_LOG_NAME_STEM=top_timing_$(c) \
 		RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/top_timing.tcl run &&) true
 
-# Picture of a stage database: make top-image TOP_STAGE=2_floorplan
-TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	$(foreach m,$(TOP_SRAMS),$(TOP_WORK)/views/$(m).lef) $(TOP_PART_LEF)
+# Picture of a stage database: make top-image TOP_STAGE=4_cts
 top-image:
 	@mkdir -p $(TOP_WORK)/image
-	TOP_IMAGE_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_IMAGE_DEF=$(TOP_WORK)/image/$(TOP_STAGE).def \
-		TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
-		openroad -exit -no_splash -threads $(TOP_THREADS) $(TOP_PROJECT_DIR)/flow/scripts/top_image_def.tcl
-	klayout -zz -r $(TOP_PROJECT_DIR)/scripts/top_image.py -rd design=$(TOP_WORK)/image/$(TOP_STAGE).def \
-		-rd lefs="$(TOP_IMAGE_LEFS)" -rd png=$(TOP_WORK)/$(TOP_STAGE).png
+	openroad -no_splash -python -exit $(TOP_PROJECT_DIR)/scripts/top_image_boxes.py \
+		--odb $(TOP_RESULTS)/$(TOP_STAGE).odb --boxes $(TOP_WORK)/image/$(TOP_STAGE).boxes
+	klayout -zz -r $(TOP_PROJECT_DIR)/scripts/top_image.py -rd boxes=$(TOP_WORK)/image/$(TOP_STAGE).boxes \
+		-rd png=$(TOP_WORK)/$(TOP_STAGE).png
 
 top-clean-floorplan:
 	$(TOP_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# Wiring and SRAM pin reports of a routed database, with the parasitics of
+# a sign-off run: make top-report TOP_REPORT_RESULTS=... TOP_REPORT_SIGNOFF=...
+TOP_REPORT_RESULTS ?= $(TOP_WORK)/results/sky130hd/corr_top/eco
+TOP_REPORT_SIGNOFF ?= $(TOP_PROJECT_DIR)/build/signoff/corr_top
+TOP_REPORT_DIR ?= $(TOP_WORK)/report
+TOP_REPORT_SC = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+TOP_REPORT_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+.PHONY: top-report
+top-report:
+	@mkdir -p $(TOP_REPORT_DIR)
+	openroad -no_splash -python -exit $(TOP_PROJECT_DIR)/scripts/wiring_report.py \
+		--odb $(TOP_REPORT_RESULTS)/6_final.odb > $(TOP_REPORT_DIR)/wiring.rpt 2>&1 \
+		|| { tail -n 5 $(TOP_REPORT_DIR)/wiring.rpt; exit 1; }
+	grep -A8 -E '^(Clock wiring|Longest|Antenna)' $(TOP_REPORT_DIR)/wiring.rpt | head -n 60
+	for corner in ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast; do \
+		REPORT_CORNER=$${corner%%:*} REPORT_ODB=$(TOP_REPORT_RESULTS)/6_final.odb REPORT_SDC=$(TOP_SDC_FILE) \
+		REPORT_SPEF=$(TOP_REPORT_SIGNOFF)/parasitics/$${corner%%:*}.spef \
+		REPORT_LIBS="$(TOP_REPORT_SC)$${corner%%:*}.lib $(TOP_REPORT_SRAM_LIBS) $(TOP_PART_DIR)/corr_part_$${corner##*:}.lib" \
+		openroad -no_splash -exit -threads $(TOP_THREADS) $(TOP_PROJECT_DIR)/flow/scripts/top_sram_pin_report.tcl \
+			> $(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt 2>&1 || { tail -n 5 $(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt; exit 1; }; \
+		grep '^top_sram_pins' $(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt; \
+	done

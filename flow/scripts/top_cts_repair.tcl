@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Split wide leaves of the register tree
+source [file join [file dirname [info script]] top_buffers.tcl]
+split_wide_leaves 150 clkleaf_split
+split_crowded_branches 16 clkbranch_split
+
 # Join each SRAM clock pin to the nearest leaf of the register tree
 # A leaf net is one that a tree buffer drives and that reaches register clock
 # pins, so the SRAM is clocked with the registers beside it.
@@ -48,19 +53,25 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_PATH)
 estimate_parasitics -placement
 
-# Delay the clock of the partitions that the tree clocks early
+# Give each partition clock pin a buffer beside it
 # The tree balances each partition by the insertion delay of its model, which
-# leaves u_part2 and u_part3 0.14 to 0.16 ns early at ff in flat timing. One
-# buffer at the pin moves them about 0.07 ns later at ff and 0.17 ns at ss.
+# left u_part2 and u_part3 0.14 to 0.16 ns early at ff in the first flat
+# timing. One buffer at the pin moves a partition about 0.07 ns later at ff
+# and 0.17 ns at ss. It also keeps the long wire from the tree on a net of its
+# own. The global router keeps its clock layer range only for clock nets that
+# reach no register clock pin, and it counts a partition's clk pin as one, so
+# a tree net ending on u_part0/clk was routed as a signal on met1 and met2 in
+# run r3 (2.4 mm, 1.94 ns of slew at the pin).
 foreach name $::env(TOP_PART_CLOCK_DELAY) {
     set iterm [[$block findInst $name] findITerm clk]
     lassign [$iterm getAvgXY] found px py
     set micron [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$iterm getNet] getName] -load_pins [list $name/clk] \
         -location [list [expr {$px / double($micron)}] [expr {$py / double($micron) - 10.0}]] \
-        -buffer_name clkdelay_$name -net_name clkdelay_$name
+        -buffer_name clkdelay_$name -net_name clkdelay_${name}_net
     puts "top_cts: clock buffer clkdelay_$name at the clk pin of $name"
 }
+
 estimate_parasitics -placement
 
 # Report where the tree clocks each kind of sink

@@ -9,6 +9,10 @@ report_tns
 # added against ideal clocks land on the partition ports and cost setup there
 repair_timing -setup -repair_tns 100 -verbose
 
+# Buffer register outputs that cross the SRAM row
+source [file join [file dirname [info script]] top_buffers.tcl]
+buffer_row_crossings 300
+
 # Legalize the new and resized cells
 source [file join [file dirname [info script]] top_padding.tcl]
 detailed_placement

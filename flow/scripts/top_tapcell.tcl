@@ -40,3 +40,6 @@ foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
   incr gaps
 }
 puts "top_tapcell: $gaps SRAM gaps under soft blockage"
+
+# Drive the SRAM address and mask pins from beside them
+source [file join [file dirname [info script]] top_sram_drivers.tcl]

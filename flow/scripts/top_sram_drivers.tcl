@@ -1,0 +1,131 @@
+# SRAM address and mask drivers
+
+# The SRAM Liberty limits the transition at addr0, addr1 and wmask0 to
+# 0.04 ns. At ss a clkinv_16 into such a pin gives about 0.03 ns when its own
+# input is sharp, and no buffer meets the limit. Each pin therefore gets an
+# inv_8 and a clkinv_16 in series, both standing beside it, which keeps the
+# polarity. Both are fixed, and the clkinv_16 and the two new nets are marked
+# dont_touch, so that repair neither resizes the last stage nor buffers the
+# wires after the inv_8. The inv_8 stays free of dont_touch, because the
+# resizer stops with an error when it must buffer a net before a dont_touch
+# load. This runs after the taps, on free sites.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set first_master [[ord::get_db] findMaster sky130_fd_sc_hd__inv_8]
+set last_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Collect the rows and the cells already placed on them
+set rows {}
+set taken [dict create]
+foreach row [$block getRows] {
+    lappend rows $row
+}
+foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Find the free site nearest a point for a cell of the given width
+proc sram_driver_site {x y width} {
+    upvar rows rows taken taken site_width site_width row_height row_height
+    set best ""
+    set best_distance 0
+    foreach row $rows {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        set dy [expr {abs($row_y + $row_height / 2 - $y)}]
+        if {$best ne "" && $dy >= $best_distance} continue
+        set x_min [$box xMin]
+        set x_max [expr {[$box xMax] - $width}]
+        if {$x_max < $x_min} continue
+        set start [expr {$x_min + round(double(min(max($x - $width / 2, $x_min), $x_max) - $x_min) / $site_width) * $site_width}]
+        set occupied [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+        for {set step 0} {$step < 400} {incr step} {
+            foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+                if {$candidate < $x_min || $candidate > $x_max} continue
+                set free 1
+                foreach span $occupied {
+                    if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+                set distance [expr {$dy + abs($candidate + $width / 2 - $x)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [list $candidate $row_y [$row getOrient]]
+                    set best_distance $distance
+                }
+            }
+            if {$best ne "" && $step * $site_width > $best_distance} break
+        }
+    }
+    if {$best eq ""} {
+        error "top_sram_drivers: no free site near ($x, $y)"
+    }
+    lassign $best bx by orient
+    dict lappend taken $by [list $bx [expr {$bx + $width}]]
+    return $best
+}
+
+proc sram_driver_place {inst site} {
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# Insert the pair at every address and mask pin
+set pairs 0
+foreach sram [$block getInsts] {
+    if {![string match sky130_sram_* [[$sram getMaster] getName]]} continue
+    set macro [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        set port [[$iterm getMTerm] getName]
+        if {![regexp {^(addr0|addr1|wmask0)\[} $port] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found px py
+
+        # Step out of the macro from the edge that holds the pin
+        set edges [list \
+            [expr {$px - [$macro xMin]}] west \
+            [expr {[$macro xMax] - $px}] east \
+            [expr {$py - [$macro yMin]}] south \
+            [expr {[$macro yMax] - $py}] north]
+        set side [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+        set last_width [$last_master getWidth]
+        set first_width [$first_master getWidth]
+        switch $side {
+            west  { set tx [expr {$px - 2 * $row_height - $last_width / 2}]; set ty $py }
+            east  { set tx [expr {$px + 2 * $row_height + $last_width / 2}]; set ty $py }
+            south { set tx $px; set ty [expr {$py - 2 * $row_height}] }
+            north { set tx $px; set ty [expr {$py + 2 * $row_height}] }
+        }
+        set last_site [sram_driver_site $tx $ty $last_width]
+        set first_site [sram_driver_site [expr {[lindex $last_site 0] + $last_width / 2}] \
+            [expr {[lindex $last_site 1] + $row_height / 2}] $first_width]
+
+        # Wire net, inv_8, clkinv_16 and pin in series
+        set name "sramdrv_[regsub -all {[^A-Za-z0-9]+} [$sram getName]_$port _]"
+        set first [odb::dbInst_create $block $first_master ${name}_first]
+        set last [odb::dbInst_create $block $last_master ${name}_last]
+        set middle_net [odb::dbNet_create $block ${name}_middle]
+        set pin_net [odb::dbNet_create $block ${name}_pin]
+        $iterm disconnect
+        [$first findITerm A] connect $net
+        [$first findITerm Y] connect $middle_net
+        [$last findITerm A] connect $middle_net
+        [$last findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        $middle_net setDoNotTouch 1
+        $pin_net setDoNotTouch 1
+        sram_driver_place $last $last_site
+        sram_driver_place $first $first_site
+        $last setDoNotTouch 1
+        incr pairs
+    }
+}
+puts "top_sram_drivers: $pairs SRAM address and mask pins driven by an inv_8 and a clkinv_16 beside them"
