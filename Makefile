@@ -150,6 +150,9 @@ include $(ROOT)/flow/corr_part/eco.mk
 # Flat timing of both levels
 -include $(ROOT)/scripts/flat.mk
 
+# Highest code rate with five channels a partition
+include $(ROOT)/tb/rate.mk
+
 # Hand-off views of the partition: GDS, LEF, Liberty for each corner, netlist,
 # SPEF and SDC, all from the final database
 HANDOFF := $(ROOT)/build/handoff
@@ -164,18 +167,29 @@ part-handoff: | $(PART_RESULTS)/6_final.odb
 	@echo "part-handoff: views in $(HANDOFF)/corr_part"
 
 # Rebuild both levels from the sources and judge them
-# Each level is judged after its ECO stage. The partition's views for the top
-# are written from its ECO database. Every stage is built only when its
-# database is missing, so a run that stops resumes from the last saved stage.
+# The top is placed and routed on the partition's abstract after its clock
+# tree, while the partition routes, because the partition's outline, pins and
+# blockages are fixed by then. The top's ECO stage and every check after it
+# read the partition's final views, written from its ECO database. Every stage
+# is built only when its database is missing, so a run that stops resumes
+# from the last saved stage.
 PART_ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
-.PHONY: signoff-build signoff-judge
+PART_CTS_ABSTRACT := $(PART_WORK)/abstract_cts
+.PHONY: signoff-build signoff-part signoff-top-route signoff-judge
 
 signoff-build:
+	$(MAKE) $(PART_RESULTS)/4_cts.odb
+	$(MAKE) -j2 signoff-part signoff-top-route
+	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
+
+signoff-part:
 	$(MAKE) $(PART_RESULTS)/6_final.odb
 	$(MAKE) part-eco
 	$(MAKE) PART_VARIANT=eco part-handoff
-	$(MAKE) $(TOP_RESULTS)/6_final.odb
-	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
+
+signoff-top-route:
+	test -s $(PART_CTS_ABSTRACT)/corr_part_fast.lib || $(MAKE) PART_ABSTRACT_DIR=$(PART_CTS_ABSTRACT) part-abstract-views
+	$(MAKE) TOP_PART_DIR=$(PART_CTS_ABSTRACT) $(TOP_RESULTS)/6_final.odb
 
 signoff-judge:
 	signoff run signoff/corr_part.toml --record
@@ -237,6 +251,9 @@ ci:
 	@echo "ci: latency simulation and its failing case"
 	$(MAKE) latency-sim
 	$(MAKE) latency-sim-case
+	@echo "ci: highest code rate with five channels and its failing cases"
+	$(MAKE) rate-sim
+	$(MAKE) rate-sim-case
 	@echo "ci: scan shift simulation of the CI partition"
 	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim
 	@echo "ci: PASS"

@@ -673,7 +673,10 @@ It is written from the specification, not from the RTL.
    * - ``+test=disable``
      - Channels disabled between a table request and its response and enabled again, and channels enabled in the last samples before a tick. The GPS channels run at the highest code rate less 1,024 with insertion points 6,200 to 6,925 chips after the start chip, and the restarted BeiDou channels take a secondary bit index in another byte
 
-The bench cannot set ``CHANNELS``, so the highest code rate is run with four channels a partition, not five.
+The sign-off bench runs the design as built, with four channels a partition.
+The highest code rate with five channels is run by ``make rate-sim``, a bench of its own that places ``corr_part`` with ``CHANNELS`` = 5 beside the top's BeiDou table arbiter, the table loader and the kit's SRAM models at a CODE_FREQ of 2^26.
+All 20 streams of the port request their next word at the same carry into chip 0, and the one-chip last word of p = 10,000 and w = 243, or a stream that restarts at index 10,242, is served last.
+It fails when a word is not held two cycles before the first chip that reads it, when a late flag is set, or when a chip or packet differs from the reference model.
 
 The saturation run also holds ``meas_ready`` low across 17 dump intervals of channels 0 and 13 and requires the next dump packet of each to report exactly 16 lost dumps.
 Every run requires a channel enabled 300 or more samples before an epoch tick to start at that tick, and accepts that tick or the next one for an enable 32 to 299 samples before it. The rule is waived while a load of a table that the channel reads is accepted between the enable and the tick.

@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(foreach v,$(TOP_INPUTS),$(v)="$(strip $($(v)))")
 
 .PHONY: top-outline top-synth top-floorplan top-place top-cts top-route top-finish \
-	top-timing top-image top-clean-floorplan top-clean
+	top-global-route top-timing top-image top-clean-floorplan top-clean
 
 # Derive the die from the partition and SRAM sizes. A changed outline takes
 # effect once the floorplan is built again (make top-clean-floorplan).
@@ -60,12 +60,19 @@ $(TOP_RESULTS)/4_cts.odb:
 top-route: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route
 
+# Global route alone, to judge a change before detailed routing
+top-global-route: | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
 $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) top-route
 
+# The partition's layout may still be routing when the top finishes. The
+# partition cells of this GDS are then left empty, and the ECO stage writes
+# the GDS that is judged, with the partition's final layout.
 top-finish: | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) do-gds $(if $(TOP_PART_GDS),,GDS_ALLOW_EMPTY=corr_part)
 
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-finish
