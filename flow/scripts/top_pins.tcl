@@ -34,11 +34,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "top_pins: $feedthrough feedthrough pins on the west and east edges"
 
-# South edge, centred: configuration, samples, clock and reset, measurements, scan
+# South edge, centred: configuration, samples, reset, measurements, scan
 set groups {
   {cfg_valid cfg_first cfg_data* cfg_ready}
   {sample_i* sample_q*}
-  {rst_n clk}
+  {rst_n}
   {meas_valid meas_first meas_data* meas_ready}
   {scan_en scan_in* scan_out*}
 }
@@ -60,6 +60,28 @@ foreach name $south {
   set x [expr { $x + $pitch }]
 }
 puts "top_pins: [llength $south] pins on the south edge"
+
+# Clock under the gap east of the secondary table
+# The centred group lies under u_sec, and a clock wire from there to the north
+# channel crossed the SRAM, where the global router has almost no horizontal
+# capacity. Its overflow rounds then moved clock nets onto met1 and met2. From
+# this pin the clock runs straight up the gap to the tree's root buffer.
+set secondary ""
+foreach inst [$block getInsts] {
+  if { [string match u_sec/* [$inst getName]] && [string match sky130_sram_* [[$inst getMaster] getName]] } {
+    set secondary $inst
+  }
+}
+set east_sram ""
+foreach inst [$block getInsts] {
+  if { ![string match sky130_sram_* [[$inst getMaster] getName]] || $inst == $secondary } { continue }
+  if { [[$inst getBBox] xMin] > [[$secondary getBBox] xMax] && ($east_sram == "" || [[$inst getBBox] xMin] < [[$east_sram getBBox] xMin]) } {
+    set east_sram $inst
+  }
+}
+set gap_x [expr { floor(([ord::dbu_to_microns [[$secondary getBBox] xMax]] + [ord::dbu_to_microns [[$east_sram getBBox] xMin]]) / 2.0 / 0.46) * 0.46 + 0.23 }]
+place_pin -pin_name clk -layer met2 -location [list $gap_x 0] -pin_size {0.28 1.6} -force_to_die_boundary
+puts [format "top_pins: clk at x %.2f, in the gap between %s and %s" $gap_x [$secondary getName] [$east_sram getName]]
 
 # Check that every pin is placed
 set missing [lmap bterm [$block getBTerms] {
