@@ -153,6 +153,9 @@ include $(ROOT)/flow/corr_part/eco.mk
 # Highest code rate with five channels a partition
 include $(ROOT)/tb/rate.mk
 
+# Hand-off SDC of the partition, with the budget reference written out
+include $(ROOT)/scripts/handoff.mk
+
 # Hand-off views of the partition: GDS, LEF, Liberty for each corner, netlist,
 # SPEF and SDC, all from the final database
 HANDOFF := $(ROOT)/build/handoff

@@ -30,10 +30,14 @@ FLAT_TOP_SPEF_FF ?= $(firstword $(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/ff_n40
 FLAT_SRAM_LIBS ?= $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
 FLAT_BUDGETS ?= $(FLAT_ROOT)/signoff/corr_part.toml
 
+# A folder of the partition's hand-off SDC files, such as build/handoff_sdc,
+# replaces FLAT_BUDGETS as the source of the partition budgets
+FLAT_PART_SDC_DIR ?=
+
 FLAT_INPUTS = FLAT_PART_NETLIST="$(FLAT_PART_NETLIST)" FLAT_PART_SPEF_SS="$(FLAT_PART_SPEF_SS)" \
 	FLAT_PART_SPEF_FF="$(FLAT_PART_SPEF_FF)" FLAT_TOP_NETLIST="$(FLAT_TOP_NETLIST)" \
 	FLAT_TOP_SPEF_SS="$(FLAT_TOP_SPEF_SS)" FLAT_TOP_SPEF_FF="$(FLAT_TOP_SPEF_FF)" \
-	FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" FLAT_BUDGETS="$(FLAT_BUDGETS)"
+	FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" FLAT_BUDGETS="$(FLAT_BUDGETS)" FLAT_PART_SDC_DIR="$(FLAT_PART_SDC_DIR)"
 FLAT_RUN = $(FLAT_INPUTS) $(FLAT_ROOT)/scripts/flat_timing.sh --out $(FLAT_OUT) --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS)
 
 .PHONY: flat-timing flat-timing-case

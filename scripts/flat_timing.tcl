@@ -125,6 +125,10 @@ set top_spef [setting FLAT_TOP_SPEF]
 set sdc [setting FLAT_SDC [file join $root constraints corr_top_$mode.sdc]]
 set budgets [setting FLAT_BUDGETS [file join $root signoff corr_part.toml]]
 
+# Take the partition budgets from its hand-off SDC of this mode and corner instead, where a folder of them is given
+set part_sdc_dir [setting FLAT_PART_SDC_DIR]
+if {$part_sdc_dir ne ""} { set budgets [file join $part_sdc_dir corr_part_${mode}_$corner.sdc] }
+
 section "Inputs"
 set missing 0
 foreach {label file needed} [list \
@@ -165,31 +169,64 @@ if {$missing} {
 # Read the budgets of the partition's ports
 # Each [[timing.port]] entry gives name patterns, modes and input_ns or
 # output_ns as {minimum maximum}, the same as the sign-off configuration.
+# A hand-off SDC gives each port delay as its budget plus the late mean clock
+# arrival for -max and the early one for -min, and output delays subtract
+# them, so the budget is the delay less that figure.
 set port_budgets {}
-set entry ""
-set stream [open $budgets]
-foreach line [split [read $stream] \n] {
-    set line [string trim [regsub {#.*$} $line ""]]
-    if {[string match {\[*} $line]} {
-        if {$entry ne ""} { lappend port_budgets $entry }
-        set entry [expr {$line eq {[[timing.port]]} ? {modes {func shift}} : ""}]
-        continue
+if {$part_sdc_dir ne ""} {
+    set stream [open $budgets]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^# Mean clock arrival of core at \S+: \S+ ns \(early ([-0-9.]+) ns, late ([-0-9.]+) ns} $text -> early late]} {
+        fail "partition SDC: $budgets gives no mean clock arrival of core"
+        finish
     }
-    if {$entry eq "" || ![regexp {^(\w+)\s*=\s*(.*)$} $line -> key value]} continue
-    switch -- $key {
-        name - modes { dict set entry $key [regexp -all -inline {[^",\[\] ]+} $value] }
-        input_ns - output_ns {
-            set limits [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+} $value]
-            if {[llength $limits] != 2} {
-                fail "budget file: cannot read '$line'"
-                continue
+    set delays {}
+    foreach line [split $text \n] {
+        if {![regexp {^set_(input|output)_delay\s} $line]} continue
+        if {![regexp {^set_(input|output)_delay -clock core -(max|min) ([-+]?[0-9.]+) \[get_ports (.+)\]$} $line -> direction side value query]} {
+            fail "partition SDC: cannot read '$line'"
+            continue
+        }
+        set reference [expr {$side eq "max" ? $late : $early}]
+        set limit [expr {$direction eq "input" ? $value - $reference : $value + $reference}]
+        dict set delays [list $direction [string trim $query "{}"]] $side [format %.4f $limit]
+    }
+    dict for {key limits} $delays {
+        lassign $key direction query
+        if {![dict exists $limits min] || ![dict exists $limits max]} {
+            fail "partition SDC: $direction delay of $query lacks -min or -max"
+            continue
+        }
+        set names [lmap pattern $query { regsub {\[\*\]$} $pattern "" }]
+        lappend port_budgets [dict create name $names modes $mode ${direction}_ns [list [dict get $limits min] [dict get $limits max]]]
+    }
+} else {
+    set entry ""
+    set stream [open $budgets]
+    foreach line [split [read $stream] \n] {
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {[string match {\[*} $line]} {
+            if {$entry ne ""} { lappend port_budgets $entry }
+            set entry [expr {$line eq {[[timing.port]]} ? {modes {func shift}} : ""}]
+            continue
+        }
+        if {$entry eq "" || ![regexp {^(\w+)\s*=\s*(.*)$} $line -> key value]} continue
+        switch -- $key {
+            name - modes { dict set entry $key [regexp -all -inline {[^",\[\] ]+} $value] }
+            input_ns - output_ns {
+                set limits [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+} $value]
+                if {[llength $limits] != 2} {
+                    fail "budget file: cannot read '$line'"
+                    continue
+                }
+                dict set entry $key $limits
             }
-            dict set entry $key $limits
         }
     }
+    if {$entry ne ""} { lappend port_budgets $entry }
+    close $stream
 }
-if {$entry ne ""} { lappend port_budgets $entry }
-close $stream
 progress "read [llength $port_budgets] port entries from $budgets"
 
 # Return {minimum maximum} for one partition port in this mode
