@@ -156,6 +156,9 @@ include $(ROOT)/tb/rate.mk
 # Hand-off SDC of the partition, with the budget reference written out
 include $(ROOT)/scripts/handoff.mk
 
+# Hand-off views of both levels, their manifest and read-back
+include $(ROOT)/scripts/views.mk
+
 # Hand-off views of the partition: GDS, LEF, Liberty for each corner, netlist,
 # SPEF and SDC, all from the final database
 HANDOFF := $(ROOT)/build/handoff

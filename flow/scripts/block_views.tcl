@@ -1,0 +1,262 @@
+# Block hand-off views
+
+set design $::env(VIEWS_DESIGN)
+set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set views $::env(VIEWS_WRITE)
+set out $::env(VIEWS_DIR)
+set spef $::env(VIEWS_SPEF)
+
+set title [dict get {corr_part "Correlator partition" corr_top "Correlator top level"} $design]
+
+proc progress {message} {
+    puts "block_views $::design $::mode $::corner: $message"
+    flush stdout
+}
+
+# Pick the corner
+switch -- $corner {
+    ss { lassign {ss_100C_1v60 max slow} library rules sdc_corner }
+    tt { lassign {tt_025C_1v80 nom typical} library rules sdc_corner }
+    ff { lassign {ff_n40C_1v95 min fast} library rules sdc_corner }
+    default { error "block_views: unknown corner '$corner'" }
+}
+foreach view $views {
+    if {$view ni {liberty lef netlist sdc}} { error "block_views: unknown view '$view'" }
+}
+
+# Load one corner only
+# With several corners loaded, the timing model of the fast corner gets the
+# slow corner's delays.
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library.lib
+foreach file $::env(VIEWS_LIBS) {
+    read_liberty $file
+}
+read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+if {[$block getName] ne $design} { error "block_views: $::env(VIEWS_ODB) holds [$block getName], not $design" }
+file mkdir $out
+progress "read [llength [$block getInsts]] instances from $::env(VIEWS_ODB)"
+
+# Write the abstract before extraction, which drops the router's patches
+if {"lef" in $views} {
+    set lef $out/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    progress "wrote [file tail $lef]"
+
+    # Gather the antenna areas of every master pin
+    # The abstract LEF has no antenna values, so the next level's antenna
+    # repair and checks would see its wires end on a pin with no gate and no
+    # diffusion behind it.
+    set gate_area [dict create]
+    set diff_area [dict create]
+    foreach file [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef {*}$::env(VIEWS_LEFS)] {
+        set stream [open $file]
+        set macro ""
+        set pin ""
+        while {[gets $stream line] >= 0} {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} continue
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+            if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+                dict set gate_area $macro/$pin $area
+            }
+            if {[regexp {^\s*ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} {
+                dict set diff_area $macro/$pin $area
+            }
+        }
+        close $stream
+    }
+
+    # Sum the areas on each port net
+    set pin_lines [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set gate 0.0
+        set diff 0.0
+        foreach iterm [$net getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $gate_area $key]} { set gate [expr {$gate + [dict get $gate_area $key]}] }
+            if {[dict exists $diff_area $key]} { set diff [expr {$diff + [dict get $diff_area $key]}] }
+        }
+        set lines {}
+        if {$gate > 0} { lappend lines [format "    ANTENNAGATEAREA %.6f ;" $gate] }
+        if {$diff > 0} { lappend lines [format "    ANTENNADIFFAREA %.6f ;" $diff] }
+        dict set pin_lines [$bterm getName] $lines
+    }
+
+    # Write the areas after each pin's DIRECTION line
+    set stream [open $lef]
+    set text [split [read $stream] \n]
+    close $stream
+    set patched {}
+    set pin ""
+    set annotated 0
+    foreach line $text {
+        lappend patched $line
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+        if {[regexp {^\s*DIRECTION\s} $line] && $pin ne "" && [dict exists $pin_lines $pin]} {
+            set lines [dict get $pin_lines $pin]
+            if {[llength $lines]} {
+                lappend patched {*}$lines
+                incr annotated
+            }
+            set pin ""
+        }
+    }
+    set stream [open $lef w]
+    puts $stream "# $title, abstract"
+    puts -nonewline $stream [join $patched \n]
+    close $stream
+    progress "antenna areas on $annotated of [dict size $pin_lines] signal pins"
+}
+
+# Write the netlist
+# Masters without a signal pin (fill, taps, decaps) are left out. The antenna
+# diodes stay, because the SPEF names their pins.
+if {"netlist" in $views} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+            }
+            if {!$signal} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $out/$design.v
+    progress "wrote [file tail $out/$design.v] without [llength $physical] physical-only masters"
+}
+
+# Extract as sign-off does
+# OpenRCX takes the kit's calibre rules for the corner and the kit's
+# resistance per cut, which the technology LEF leaves out. The database's
+# names hold '/', so the SPEF takes '|' as its divider, as sign-off's does.
+if {[info exists ::env(VIEWS_EXTRACT)] && $::env(VIEWS_EXTRACT)} {
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    file mkdir [file dirname $spef]
+    write_spef $spef.raw
+    set flat 0
+    foreach inst [$block getInsts] {
+        if {[string first / [$inst getName]] >= 0} { set flat 1; break }
+    }
+    if {$flat} {
+        exec sed {0,/^\*DIVIDER \/$/s//*DIVIDER |/} $spef.raw > $spef
+        file delete $spef.raw
+    } else {
+        file rename -force $spef.raw $spef
+    }
+    progress "extracted [file tail $spef] with the $rules rules"
+}
+
+# Read the parasitics with the file's own divider
+proc read_parasitics {file} {
+    set stream [open $file]
+    set divider /
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $stream
+    sta::set_path_divider $divider
+    read_spef $file
+    sta::set_path_divider /
+}
+
+# Count the drivers of loaded nets that the SPEF leaves unannotated
+# The timer also lists outputs that drive nothing (clock tree dummy loads,
+# unused Q_N), which have no wire to extract.
+proc unannotated_loads {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [lrange [split $text \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            lappend found $name
+            continue
+        }
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        set pins [$net pin_iterator]
+        while {[$pins has_next]} {
+            if {[[$pins next] is_load]} {
+                lappend found $name
+                break
+            }
+        }
+        $pins finish
+    }
+    return $found
+}
+
+if {![file exists $spef]} { error "block_views: no parasitics in $spef" }
+read_parasitics $spef
+set unannotated [unannotated_loads]
+if {[llength $unannotated]} {
+    error "block_views: [file tail $spef] leaves [llength $unannotated] loaded nets unannotated, such as [lindex $unannotated 0]"
+}
+progress "read [file tail $spef], every loaded net annotated"
+
+# Read the constraints as sign-off does
+# The SDC picks the SRAM derate from CORR_CORNER and holds scan_en by case
+# analysis once CORR_SCAN_FREE is unset.
+unset -nocomplain ::env(CORR_SCAN_FREE) ::env(SIGNOFF_CORNER)
+set ::env(CORR_CORNER) $sdc_corner
+set ::clock_tree_built 1
+
+# Leave the clock port without a driving cell in the timing model
+# write_timing_model would count that cell's delay into every arc. The
+# partition's SDC leaves it out under ::writing_abstract, and the top's SDC
+# drives every input, so its clock port is taken out of the list here.
+if {"liberty" in $views} {
+    set ::writing_abstract 1
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+        }
+        set ports [lmap port [lindex $args end] {
+            if {[get_full_name $port] in $clock_ports} continue
+            set port
+        }]
+        sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+    }
+}
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# Read the parasitics again, because the SDC's loads reach the nets only then
+read_parasitics $spef
+progress [format "read %s, setup %.3f ns, hold %.3f ns" [file tail $::env(VIEWS_SDC)] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Write the constraints as read
+if {"sdc" in $views} {
+    write_sdc -no_timestamp $out/${design}_${mode}_$corner.sdc
+    progress "wrote [file tail $out/${design}_${mode}_$corner.sdc]"
+}
+
+# Write the timing model
+# The model would otherwise count the source latency into every arc.
+if {"liberty" in $views} {
+    set_clock_latency -source 0 [all_clocks]
+    set liberty $out/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner $liberty
+    set stream [open $liberty]
+    set text [read $stream]
+    close $stream
+    set stream [open $liberty w]
+    puts $stream "/* $title, timing model at $library */"
+    puts -nonewline $stream $text
+    close $stream
+    progress "wrote [file tail $liberty]"
+}
