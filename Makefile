@@ -197,17 +197,32 @@ signoff-top-route:
 	test -s $(PART_CTS_ABSTRACT)/corr_part_fast.lib || $(MAKE) PART_ABSTRACT_DIR=$(PART_CTS_ABSTRACT) part-abstract-views
 	$(MAKE) TOP_PART_DIR=$(PART_CTS_ABSTRACT) $(TOP_RESULTS)/6_final.odb
 
+# The two sign-off runs and the checks that need neither of them run side by
+# side. Flat timing and the wiring report read the parasitics of both runs.
+.PHONY: signoff-part-run signoff-top-run signoff-floorplan signoff-scan signoff-flat signoff-report
 signoff-judge:
+	$(MAKE) -j6 signoff-part-run signoff-top-run signoff-floorplan signoff-scan reset-sim latency-sim
+	$(MAKE) -j2 signoff-flat signoff-report
+	@echo "signoff: both levels built, judged and checked"
+
+signoff-part-run:
 	signoff run signoff/corr_part.toml --record
+
+signoff-top-run:
 	signoff run signoff/corr_top.toml --record
+
+signoff-floorplan:
+	$(MAKE) CHECK_PLACED=../eco/6_final.odb CHECK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb check-floorplan
+
+signoff-scan:
+	$(MAKE) SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_PART_ODB=$(PART_ECO_RESULTS)/6_final.odb scan-sim
+
+signoff-flat:
 	$(MAKE) FLAT_PART_SIGNOFF=$(ROOT)/build/signoff/corr_part FLAT_TOP_SIGNOFF=$(ROOT)/build/signoff/corr_top \
 		FLAT_TOP_RESULTS=$(TOP_ECO_RESULTS) flat-timing
-	$(MAKE) CHECK_PLACED=../eco/6_final.odb CHECK_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb check-floorplan
-	$(MAKE) SCAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb SCAN_PART_ODB=$(PART_ECO_RESULTS)/6_final.odb scan-sim
-	$(MAKE) reset-sim
-	$(MAKE) latency-sim
+
+signoff-report:
 	$(MAKE) TOP_REPORT_RESULTS=$(TOP_ECO_RESULTS) TOP_REPORT_SIGNOFF=$(ROOT)/build/signoff/corr_top top-report
-	@echo "signoff: both levels built, judged and checked"
 
 signoff:
 	$(MAKE) signoff-build
