@@ -5,7 +5,22 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^(VPWR|VPB|VDD)$
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^(VGND|VNB|VSS)$} -ground
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$} -ground
+
+# Connect the SRAM pin drivers too, which are don't-touch
+# Global connection skips don't-touch cells, which left the supply pins of all
+# 109 clkinv_16 cells beside the SRAM pins unconnected in the first build with
+# them (sign-off grid check, 436 pins).
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -80,6 +80,7 @@ proc sram_driver_place {inst site} {
 
 # Insert the pair at every address and mask pin
 set pairs 0
+set lasts {}
 foreach sram [$block getInsts] {
     if {![string match sky130_sram_* [[$sram getMaster] getName]]} continue
     set macro [$sram getBBox]
@@ -124,8 +125,14 @@ foreach sram [$block getInsts] {
         $pin_net setDoNotTouch 1
         sram_driver_place $last $last_site
         sram_driver_place $first $first_site
-        $last setDoNotTouch 1
+        lappend lasts $last
         incr pairs
     }
 }
-puts "top_sram_drivers: $pairs SRAM address and mask pins driven by an inv_8 and a clkinv_16 beside them"
+
+# Keep the clkinv_16 cells from repair
+# The power grid script connects their supplies first, because global
+# connection skips a cell that is already don't-touch.
+foreach last $lasts {
+    $last setDoNotTouch 1
+}
