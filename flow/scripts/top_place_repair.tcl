@@ -9,6 +9,12 @@ report_tns
 # added against ideal clocks land on the partition ports and cost setup there
 repair_timing -setup -repair_tns 100 -verbose
 
+# Buffer every wire longer than 800 um
+# The flow's repair judges a wire by its load alone, and left the read
+# controls of the measurement merge as 3.8 mm nets on met1 and met2 with
+# 14 to 23 loads, which reached 3.77 ns of slew at ss after routing.
+repair_design -max_wire_length 800 -slew_margin 50 -cap_margin 20
+
 # Buffer register outputs that cross the SRAM row
 source [file join [file dirname [info script]] top_buffers.tcl]
 buffer_row_crossings 300
