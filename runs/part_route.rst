@@ -73,3 +73,16 @@ Detailed routing started with many violations, nearly all on met1, and took 13 i
 Global routing had used 58% of met1 and 63% of met2 but only 42% of met3 and met4, so the 30% reserve on met1 left too little for the pin access that met1 also carries.
 While iteration 2 was still at 20,082 violations, run ``v3`` was started from the floorplan of ``v2`` with a placement density of 0.55 instead of 0.60 and a reserve of 50% on met1, 35% on met2 and 10% on met3 and met4.
 Its global route still had overflow after 14 extra iterations when ``v2`` reached zero violations, so ``v3`` was stopped and its settings were not kept.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` rebuilt the partition from synthesis in a clean clone (stages built at commit fc44780, whose partition sources equal those of every later commit), on 8 threads.
+Synthesis gave the same 40,898 cells and 437,696 um2 as before.
+
+Antennas are now repaired by layer jumpers after global routing (``flow/scripts/antenna_jumpers.tcl``), and by diodes only after detailed routing, so that the repair keeps each net's layers.
+Of the 535 violations found at global routing, the jumpers (92 on 82 nets) left 479, and five diode rounds after detailed routing inserted 1,304, 203, 57, 21 and 9 diodes, 1,594 in all against 1,666 in run ``v2``.
+The route stage took 1 h 37 min on 8 threads (detailed route 36 min, then the diode rounds, each with a detailed route), against 2 h 14 min on 6 threads before.
+The flow's final report gave setup +0.42 ns at ss with 13 slew and 7 capacitance misses, which the ECO stage mends.
+
+The ECO stage added a ``clkbuf_16`` for two registers on branch nets, repaired 90 slew and 11 capacitance misses (73 cells resized, 22 buffers), rerouted 316 nets with no violation and added 15 diodes.
