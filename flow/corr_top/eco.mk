@@ -1,11 +1,10 @@
 # corr_top ECO on the routed database
 
 TOP_ECO_VARIANT ?= eco
-# The root buffer of the register tree was needed by the tree of run r2. The
-# tree split at the clk pin places the partition registers 0.09 ns before the
-# top registers' mean at ss and 0.02 ns after it at ff (run r9 after its
-# clock tree), and the buffer would move the top registers 0.25 ns later at ss.
-TOP_ECO_ROOT_BUFFER ?= 0
+# Delay the top's register trees, since the partitions' final clock trees
+# are later than their abstract after the clock tree stage (flat timing of the
+# clean-checkout build, runs/top_route.rst)
+TOP_ECO_ROOT_BUFFER ?= 1
 TOP_ECO_SOURCE := $(TOP_RESULTS)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/corr_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SPEF_DIR := $(TOP_WORK)/objects/sky130hd/corr_top/$(TOP_ECO_VARIANT)/parasitics

@@ -20,26 +20,37 @@ foreach net [$block getNets] {
 }
 puts "top_eco: $renamed nets renamed apart from their instances"
 
-# Delay the register tree by one buffer at its root
+# Delay the register trees by one buffer at their roots
 # Flat timing of run r2 found the partition registers 0.31 ns after the mean
-# of the top's registers at ss and 0.08 to 0.10 ns after it at ff. A clkbuf_16
-# at the root of the register tree moves the top's registers, and the SRAMs on
-# its leaves, about 0.25 ns later at ss and 0.07 ns at ff.
+# of the top's registers at ss, and that of the clean-checkout build 0.13 to
+# 0.21 ns after it at ss and 0.02 to 0.06 ns at ff. A clkbuf_16 ahead of the
+# root of each register tree (the builder's register net of the north tree and
+# the south net's buffer) moves the top's registers, and the SRAMs on their
+# leaves, about 0.25 ns later at ss and 0.07 ns at ff, and leaves the
+# partitions, which hang on the north tree's macro net, where they are.
 if {$::env(TOP_ECO_ROOT_BUFFER)} {
-    set root_net [$block findNet clk_regs]
-    if {$root_net eq "NULL"} {
-        error "top_eco: the register tree has no root net clk_regs"
+    set roots {}
+    foreach net [$block getNets] {
+        if {[regexp {^clk(_[^/]*)?_regs$} [$net getName]]} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { lappend roots [$iterm getInst] }
+            }
+        }
     }
-    set root_driver ""
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal]} { set root_driver [$iterm getInst] }
+    foreach inst [$block getInsts] {
+        if {[string match clk_south* [$inst getName]]} { lappend roots $inst }
     }
-    set root_input [$root_driver findITerm A]
-    lassign [$root_input getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list [$root_driver getName]/A] \
-        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clkroot_eco -net_name clkroot_eco_net]
-    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-    puts "top_eco: clock buffer [get_full_name $buffer] ahead of [$root_driver getName]"
+    if {[llength $roots] == 0} {
+        error "top_eco: no register tree root found"
+    }
+    foreach root_driver $roots {
+        set root_input [$root_driver findITerm A]
+        lassign [$root_input getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list [$root_driver getName]/A] \
+            -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clkroot_eco -net_name clkroot_eco_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        puts "top_eco: clock buffer [get_full_name $buffer] ahead of [$root_driver getName]"
+    }
 }
 
 # Buffer the register outputs that cross the SRAM row, split wide leaves and
