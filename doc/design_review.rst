@@ -3,6 +3,7 @@ Perlis-CORR design review
 
 The architecture was reviewed before design work by working concrete cases through it, and every fault that could be shown was fixed in Perlis-CORR specification.
 R1 to R12 come from that review and R13 to R15 from a second reading of the architecture.
+R16 to R19 are faults of the flow found at sign-off, each fixed in the scripts that build the layout.
 No fix eases a requirement.
 
 A row stays open until the test or run that covers it exists and passes.
@@ -107,4 +108,28 @@ The last two columns name that test or run and its result at commit da217df or l
      - Phase records had no rule for a blocked ``meas_`` port and carried no epoch number. With ``meas_ready`` low across two ticks, a new phase record could overwrite one being sent, and a receiver could not tell which epoch a phase belonged to after a loss.
      - At the tick the epoch number and both phases are captured together. If the previous phase record is unsent, the old one is kept, the new one is dropped and the drop count goes out in the next phase packet.
      - ``+test=backpressure`` with ``meas_ready`` low across the ticks k - 1 to k + 1, checked exactly (passes)
+     - Closed
+   * - R16
+     - Serious
+     - The kit's SRAM Liberty limits the transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which no buffer meets. The top was signed off on edited copies of the SRAM views without that limit. Timed on the kit's own view, 92 of the 109 pins of the earlier ECO database were over it, the worst at 0.528 ns.
+     - The top is judged on the kit's own views. The macro hook places an ``inv_8`` and a ``clkinv_16`` on free sites beside every such pin, the ``clkinv_16`` driving the pin and the ``inv_8`` driving it with a sharp edge, so the polarity is kept. Both are placed before global placement and kept from repair.
+     - ``make top-report``, slew at every such pin at ss, tt and ff on the final database: 0.043 to 0.066 ns at ss (all 109 over 0.04 ns), worst 0.0402 ns at tt (1 over) and 0.0303 ns at ff (none over), setup at least +4.160 ns and hold at least +0.313 ns at those pins, in the clean-checkout build (runs/top_route.rst). Listed under corr_top:electrical in signoff/pending
+     - Open
+   * - R17
+     - Serious
+     - The top's clock tree crossed the SRAM row, where the global router has no capacity, and the router's overflow rounds moved tree nets onto met1 and met2 (2.4 mm to the ``clk`` pin of ``u_part0`` in run r3). A leaf of eight registers spread over 640 um of the south channel and missed the clock slew limit.
+     - ``clk`` is placed under the gap east of ``u_sec`` and split at the pin into a south and a north net, so no tree net crosses an SRAM. Every partition ``clk`` pin has a ``clkbuf_16`` beside it, the tree builder clusters at most 16 sinks within 50 um, and the clock tree hook splits any leaf wider than 150 um.
+     - Global route of run r9: tree nets on met3 to met5 apart from the pin stacks. Final database (``make top-report``): tree nets 6.0% on met1 and 8.6% on met2, 55 of 104 with more than 30 um there after detailed routing, leaf nets 77.4% on met1 by the router's rule for leaf nets, clock pin slew 87.4 ps at tt (signoff clocks). Flat timing of the clean-checkout build: partition registers +0.132 to +0.214 ns from the top registers' mean at ss, over 0.15 ns for three instances, and +0.017 to +0.057 ns at ff (signoff/pending, flat_clock_arrival)
+     - Open
+   * - R18
+     - Minor
+     - About 4,100 antenna diodes at the top and 1,666 in the partition loaded their nets, and the diode repair during global routing rerouted clock nets off their layers.
+     - Antennas are repaired by layer jumpers after global routing and by diodes after detailed routing.
+     - Final build: partition 92 jumpers on 82 nets and 1,609 diodes, top 508 jumpers on 413 nets and 4,199 diodes, with no antenna violation at sign-off (``signoff run``, antenna). The top's diode count did not fall (about 4,100 before), and its diodes load the nets under corr_top:electrical
+     - Open
+   * - R19
+     - Minor
+     - A register in the north channel drove a repeater 443 um away in the south channel across ``u_gps_a``, where no repeater can stand, and missed its slew and capacitance limits.
+     - Placement repair puts a ``buf_8`` beside every register whose output has a load more than 300 um away across the SRAM row, so the long wire is driven by a strong buffer.
+     - Final build: 57 register outputs buffered at placement and none left by the ECO stage, so no register drives across the SRAM row without a ``buf_8`` beside it (runs/top_route.rst). The longest nets are now the measurement merge's read controls, open under corr_top:electrical
      - Closed

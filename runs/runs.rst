@@ -279,3 +279,43 @@ Records of the runs that decided something are linked in the last column. The pa
      - 
      - 
      - :doc:`top_route`
+   * - ``corr_top`` ``r8``, kit SRAM views, ``clk`` in the centred south group
+     - 695b915
+     - global route (trial)
+     - 
+     - 
+     - 
+     - 0 after 5 rounds
+     - 
+     - 
+     - :doc:`top_route`
+   * - ``corr_top`` ``r9``, ``clk`` under the gap, tree split at the pin
+     - 8d502d0
+     - global route (trial)
+     - +1.415 (flow)
+     - 
+     - +0.10 (clock tree)
+     - 0 after 5 rounds
+     - 
+     - 
+     - :doc:`top_route`
+   * - ``corr_part`` clean-checkout ``base`` and ``eco``, ``make signoff``
+     - fc44780 (stages), 2d35e2a (judged)
+     - sign-off, SIGNOFF PASS
+     - +0.179
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 565,619
+     - :doc:`part_route`
+   * - ``corr_top`` clean-checkout ``base`` and ``eco``, ``make signoff``
+     - 7f642a5 (stages), 2d35e2a (ECO, judged)
+     - sign-off, SIGNOFF FAIL (grid, ir, electrical)
+     - +0.132
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 201,648
+     - :doc:`top_route`

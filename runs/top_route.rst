@@ -296,3 +296,118 @@ IR drop was 0.039% (VSS) and 0.033% (VDD), and the bank's power on the bench's w
 ``make flat-timing`` on the same exports gave FLAT PASS in both modes at ss and ff (setup +0.224 ns, hold +0.463 ns at ss and +0.057 ns at ff, smallest port margins +0.480 ns for setup and +0.106 ns for hold), and ``make check-floorplan`` measured the top's cells at 14.4% of the core outside the macros.
 ``make signoff``, which rebuilds both levels from a clean checkout, was not run in one piece.
 
+
+Clock at its cause: runs r8 and r9
+----------------------------------
+
+Runs ``r8`` and ``r9`` took the top from synthesis through global routing with the kit's own SRAM views, on the abstract of the rebuilt partition after its clock tree, to find why tree nets ended on met1 and met2.
+Each route guide of a clock net was summed by layer, with a tree net (one that drives no register clock pin) kept apart from a leaf net.
+
+Run ``r8`` (the hooks of commit 695b915, ``clk`` in the centred south group) put 38.6% of all clock guides on met1 and 13.5% on met2.
+Test sessions of the global router on its clock tree database found three facts.
+
+- With no overflow rounds (``-allow_congestion -congestion_iterations 0``) the router keeps every clock net on met3 to met5 apart from the pin stacks, but leaves 15,876 of overflow, 15,204 of it in cells of zero vertical capacity over the SRAM row (y 0 to 500 um).
+  The tree crossed the SRAM row to reach the 815 registers south of it, and the rounds that remove that overflow moved tree nets to met1 (``clknet_4_4_0_clk_regs``, 724 um of met1 guide along the top edge of the row).
+- The flow's repair after global routing and the jumper repair keep the layers of the nets that they route again.
+- With the timing constraints loaded the router treats a leaf net as a signal net and routes it on met1 and met2 (57% of leaf guides on met1 against 15% without constraints). The clock layer range holds only for tree nets. This is the router's rule, and leaf nets stay on the signal layers.
+
+Run ``r9`` moved ``clk`` under the 60 um gap between ``u_sec`` and ``u_gps_b`` and split the clock at the pin before the tree: a ``buf_16`` at the pin drives the registers south of the top edge of the SRAM row, and one where the gap meets the north channel drives the rest (``flow/scripts/top_cts_pre.tcl``).
+The tree builder then makes a tree of its own below each buffer, and no tree net crosses an SRAM.
+A ``clkbuf_16`` inserted at the same place was not used, because the builder skips a net that a clock buffer already drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route guides, share by layer
+     - r8, all clock nets
+     - r9, tree nets
+     - r9, leaf nets
+   * - li1 (pin stacks)
+     - 15.4%
+     - 6.0%
+     - 20.2%
+   * - met1
+     - 38.6%
+     - 6.2%
+     - 57.0%
+   * - met2
+     - 13.5%
+     - 6.1%
+     - 12.3%
+   * - met3 to met5
+     - 32.6%
+     - 81.6%
+     - 10.6%
+
+The global route still needed 5 extra rounds for signal overflow over the SRAM row, and they no longer moved tree nets.
+After its clock tree the partition registers were 0.08 to 0.09 ns before the top registers' mean at ss and 0.01 to 0.02 ns after it at ff, on the flow's estimate, so the ECO stage's root buffer of run ``r2`` is no longer used (``TOP_ECO_ROOT_BUFFER`` 0).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` rebuilt both levels in a clean clone, 4 threads for the top.
+The top's stages up to its final database were built at commit 7f642a5 on the partition's abstract after its clock tree, while the partition routed, and its ECO stage and the judging at commit 2d35e2a on the partition's final views (no flow input of the top changed between the two).
+The top read the kit's own SRAM views throughout.
+
+The clock split at the pin gave 815 loads to the south net and 2,317 to the north net.
+The clock tree hook added 262 leaf copies for wide leaves and 18 for crowded branches, and placement repair buffered 57 register outputs across the SRAM row.
+Global routing needed 5 extra rounds and ended without overflow.
+Jumpers repaired 326 of the 590 antenna violations found after global routing (513 jumpers on 418 nets), and five diode rounds after detailed routing inserted 1,999, 1,092, 421, 204 and 98 diodes.
+The route stage took 1 h 58 min.
+
+The ECO stage ran two passes.
+The first buffered ``scan_in[17]`` and ``scan_out[18]``, which met a register without a buffer, split six leaves that the SRAM clock pins, joined after the tree, had widened over 150 um (11 buffers), and repaired 17 slew and 1 capacitance miss.
+The second repaired 5 more slew misses.
+Both passes left 172 pins over the slew limit at ss by their own timing, because the remaining misses are on routed nets of 3.5 to 3.8 mm that resizing cannot mend.
+
+``signoff run signoff/corr_top.toml --record`` on the ECO database:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 127 s
+           fail pins: 436 supply pins are on no net of their kind (global_connect ties cells that were added late): sramdrv_u_bds_a_u_sram_addr0_0__last/VGND, ...
+   FAIL  electrical   11 of 19 items passed, 176 s
+           fail slew/func/ss_100C_1v60: 172 pins over; worst ANTENNA_2076/DIODE 3.767 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_meas_merge/place4221/X 551 fF (at most 495.3)
+           fail slew/func/tt_025C_1v80: 38 pins over; worst ANTENNA_2076/DIODE 2.578 ns (at most 1.5)
+           fail slew/func/ff_n40C_1v95: 37 pins over; worst ANTENNA_2076/DIODE 1.803 ns (at most 1.5)
+   ERROR ir           0 of 1 items passed, 443 s
+           error run: the current of sramdrv_u_bds_a_u_sram_addr0_0__last, ... and 106 more cannot be counted, since their supply pins are on no supply net
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed, 1097 s
+   figures: ... power_mw=363.97 period_ns=12.218 setup_slack_ns=0.13174 hold_slack_ns=0.064917 ...
+   SIGNOFF FAIL corr_top (not signed off): 27 passed; failed: grid, ir, electrical
+
+Setup was +0.132 ns at ss and hold +0.065 ns at ff, the clock pin slew 87.4 ps at tt, and the port register skew 0.318 ns at ss against 0.5 ns.
+
+Causes and fixes.
+
+- Grid and IR. The macro hook marks each ``clkinv_16`` beside an SRAM pin don't-touch, and the power grid script's global connection skips don't-touch cells, so their supply pins stayed open. The power grid script now lifts the mark for its global connection (0 pins open on the floorplan of run ``r9``).
+- Electrical. The read controls of the measurement merge (``u_meas_merge/net4211`` and three more) run 3.5 to 3.8 mm on met1 and met2 to 14 to 23 loads, with their antenna diodes, because placement repair judged them by load and buffered them only beside the driver. Placement repair now buffers every wire longer than 800 um (260 long wires, 306 buffers, on the placement of run ``r9``).
+- The SRAM address and mask pins, driven by their inverter pairs, reached 0.043 to 0.066 ns at ss, 109 of them over the kit's 0.04 ns, against 1 pin over at tt (worst 0.0402 ns) and none at ff (worst 0.0303 ns) in ``make top-report``. They are part of the 172 pins at ss. Their setup slack is at least +4.160 ns and their hold slack at least +0.313 ns at the three corners.
+
+Both script fixes came after this build and have not been in a built database.
+
+The wiring report of the ECO database (``make top-report``):
+
+.. code-block:: text
+
+   Clock wiring by layer, 104 tree nets
+     met1        2494 um    6.0%
+     met2        3605 um    8.6%
+     met3       28251 um   67.6%
+     met4        5823 um   13.9%
+     met5        1607 um    3.8%
+     tree nets with more than 30 um on met1 and met2: 55
+   Clock wiring by layer, 471 leaf nets
+     met1       39326 um   77.4%
+     met2        8061 um   15.9%
+   Longest signal nets
+     u_meas_merge/net4211   3764 um   14 loads  met1 1367 met2 2239 met3 159  from u_meas_merge/place4212 (sky130_fd_sc_hd__buf_8)
+     u_meas_merge/net4220   3463 um   23 loads  met1 1218 met2 2180 met3 64   from u_meas_merge/place4221 (sky130_fd_sc_hd__buf_6)
+   Antenna diodes: 4199
+
+The tree nets left the global router on met3 to met5, apart from the pin stacks, and 55 of 104 came back from detailed routing with more than 30 um on met1 and met2, against 34 of the earlier final database.
+The longest register-to-SRAM-row crossing of the earlier database (443 um from a north channel register across ``u_gps_a``) has a ``buf_8`` beside its register, and no register output crosses the row without one (0 found by the ECO stage).
