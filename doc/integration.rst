@@ -2,7 +2,7 @@ Perlis-CORR integration notes
 =============================
 
 Perlis-CORR is delivered as the partition ``corr_part``, hardened once, and the top ``corr_top``, which places it four times.
-For each level you get GDS, LEF, a Liberty view for each corner (ss and ff), the netlist, SPEF and SDC.
+For each level ``make handoff`` writes GDS, LEF, a Liberty view for each corner (ss, tt and ff, each written in a session of its own), the netlist, SPEF for each corner and SDC into build/handoff.
 Sizes and pin positions come from the views and the scripts that produce them, and the figures below are the planned ones.
 
 Placing the partition
@@ -59,12 +59,20 @@ Every partition port budget counts from that mean.
 
 The Liberty view gives the insertion delay as the clock tree paths of the ``clk`` pin (2.03 to 2.72 ns at ss, 0.81 to 1.07 ns at ff), for a sharp edge at the pin.
 The pin's capacitance is 0.169 pF, and the delay inside grows with a slower edge, so check the arrival at the partition registers in flat timing (``make flat-timing``) and not only against the view.
-The top's tree builder balances the partitions by these paths. The flat timing of the first routed tops then found the partition registers 0.16 ns early at ff in one run and 0.31 ns late at ss in the next, so the top's ECO stage trims the tree.
+The top's tree builder balances the partitions by these paths. The flat timing of the first routed tops then found the partition registers 0.16 ns early at ff in one run and 0.31 ns late at ss in the next, and that of the clean-checkout build 0.13 to 0.21 ns late at ss, so the top's ECO stage trims the tree with a buffer ahead of its register trees.
+
+The top's ``clk`` pin stands under the gap between ``u_sec`` and ``u_gps_b``, on met2 at the south edge.
+The clock is split at the pin into a net for the registers south of the SRAM row and a net that runs up the gap to the north channel, so no clock wire has to cross an SRAM.
+Each partition ``clk`` pin has a ``clkbuf_16`` beside it.
+Tree nets are routed on met3 to met5, and leaf nets on the signal layers.
 
 Constraints and rebudget
 ------------------------
 
 All four instances use the partition's single constraint set, and no instance gets constraints of its own.
+The project's SDC measures the budgets from the mean clock arrival at the partition registers through a procedure of the sign-off tool.
+For your own timing use the hand-off SDC (``make handoff-sdc``), ``corr_part_func_<corner>.sdc`` and ``corr_part_shift_<corner>.sdc``, which give that reference as a number for each corner from the final database and its SPEF, and need no other file.
+``make handoff-sdc-check`` times the partition with both sets and compares every port's setup and hold slack within 1 ps.
 The budgets are given in Perlis-CORR specification, Budgets.
 
 After the first flat timing of the four instances in the top, the partition budgets were changed once, and the rebudget record (runs/rebudget.rst) gives the budgets and the flat slack of all four instances before and after the change.
