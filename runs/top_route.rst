@@ -388,7 +388,11 @@ Causes and fixes.
 - Electrical. The read controls of the measurement merge (``u_meas_merge/net4211`` and three more) run 3.5 to 3.8 mm on met1 and met2 to 14 to 23 loads, with their antenna diodes, because placement repair judged them by load and buffered them only beside the driver. Placement repair now buffers every wire longer than 800 um (260 long wires, 306 buffers, on the placement of run ``r9``).
 - The SRAM address and mask pins, driven by their inverter pairs, reached 0.043 to 0.066 ns at ss, 109 of them over the kit's 0.04 ns, against 1 pin over at tt (worst 0.0402 ns) and none at ff (worst 0.0303 ns) in ``make top-report``. They are part of the 172 pins at ss. Their setup slack is at least +4.160 ns and their hold slack at least +0.313 ns at the three corners.
 
-Both script fixes came after this build and have not been in a built database.
+Flat timing of this build (``make flat-timing`` on the exports of both sign-off runs) met every port budget of all four instances in both modes at ss and ff, with setup +0.132 ns at ss and hold +0.066 ns at ff, but put the partition registers +0.132 to +0.214 ns after the top registers' mean at ss (three instances over 0.15 ns) and +0.017 to +0.057 ns at ff.
+The tree was balanced against the partition's abstract after its clock tree, whose insertion delay is shorter than the routed partition's, and the root buffer of the ECO stage was off on the strength of the estimate after the clock tree.
+The ECO stage now puts a ``clkbuf_16`` ahead of the north register tree and of the south tree, which leaves the partitions where they are and moved the top's registers about 0.25 ns later at ss and 0.07 ns at ff in run ``r2``.
+
+These three script fixes came after this build and have not been in a built database.
 
 The wiring report of the ECO database (``make top-report``):
 
