@@ -80,6 +80,141 @@ The scan ports now take 20.0 ns in the shift mode, because the top's scan pins a
 The measurement and table request outputs hold for 0.3 ns (a minimum output delay of -0.3 ns), because the top's capture registers of these ports were clocked up to 0.25 ns after the partition's mean at ff.
 In the functional mode, where the scan pins carry no data, the top takes 4.0 ns at its scan pins so that every partition pin stays inside the partition's 7.0 ns.
 
+Budget sheet
+------------
+
+Every budget counts from the mean clock arrival at the registers of its own level, in both modes and at every corner.
+The margins are the smallest of the four instances over both modes at ss and ff, from flat timing of the clean-checkout build (commit 2d35e2a, runs/rebudget.rst).
+A setup margin is the budget less the delay outside the partition, and a hold margin is that delay less the minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - func min / max (ns)
+     - shift min / max (ns)
+     - Smallest setup margin (ns), instance
+     - Smallest hold margin (ns), instance
+   * - feedthrough in
+     - -0.2 / 6.2
+     - -0.2 / 6.2
+     - +0.470, ``u_part0``
+     - +0.211, ``u_part0``
+   * - feedthrough out
+     - -0.2 / 6.2
+     - -0.2 / 6.2
+     - +0.915, ``u_part3``
+     - +0.424, ``u_part3``
+   * - samples
+     - -0.2 / 7.0
+     - -0.2 / 7.0
+     - +5.536, ``u_part0``
+     - +0.215, ``u_part2``
+   * - configuration
+     - -0.2 / 7.0
+     - -0.2 / 7.0
+     - +4.560, ``u_part0``
+     - +0.226, ``u_part2``
+   * - measurements
+     - -0.3 / 7.0
+     - -0.3 / 7.0
+     - +3.781, ``u_part3``
+     - +0.278, ``u_part3``
+   * - measurement credit
+     - -0.2 / 7.0
+     - -0.2 / 7.0
+     - +5.703, ``u_part0``
+     - +0.240, ``u_part2``
+   * - gps request
+     - -0.3 / 7.0
+     - -0.3 / 7.0
+     - +4.944, ``u_part0``
+     - +0.326, ``u_part3``
+   * - gps read data
+     - -0.2 / 7.0
+     - -0.2 / 7.0
+     - +3.847, ``u_part3``
+     - +0.253, ``u_part1``
+   * - bds request
+     - -0.3 / 7.0
+     - -0.3 / 7.0
+     - +4.968, ``u_part1``
+     - +0.285, ``u_part3``
+   * - bds read data
+     - -0.2 / 7.0
+     - -0.2 / 7.0
+     - +4.565, ``u_part0``
+     - +0.319, ``u_part0``
+   * - sec request
+     - -0.3 / 7.0
+     - -0.3 / 7.0
+     - +4.184, ``u_part3``
+     - +0.332, ``u_part2``
+   * - sec read data
+     - -0.2 / 7.0
+     - -0.2 / 7.0
+     - +3.821, ``u_part0``
+     - +0.292, ``u_part1``
+   * - reset
+     - -0.2 / 7.0
+     - -0.2 / 7.0
+     - +5.661, ``u_part0``
+     - +0.272, ``u_part1``
+   * - scan in
+     - -0.2 / 7.0
+     - -0.2 / 20.0
+     - +0.761, ``u_part0``
+     - +0.335, ``u_part1``
+   * - scan out
+     - -0.2 / 7.0
+     - -0.2 / 20.0
+     - +0.667, ``u_part0``
+     - +0.390, ``u_part0``
+
+Instance contexts
+-----------------
+
+The four instances differ in what drives their feedthrough and in how far they stand from the SRAM ports that serve them.
+The distance is the Manhattan distance from bit 0 of the SRAM's read data port to bit 0 of the partition's read data pin, on the top's final database of the same build.
+The margins are setup / hold, as in the budget sheet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Feedthrough driven by
+     - Feedthrough in, setup / hold margin (ns)
+     - GPS table: SRAM port, distance (um), margin (ns)
+     - BeiDou table: SRAM port, distance (um), margin (ns)
+     - Secondary table: SRAM port, distance (um), margin (ns)
+   * - ``u_part0``
+     - top port ``snap_in_*`` (west edge)
+     - +0.470 / +0.211
+     - ``u_gps_a`` port 0, 1335, +4.573 / +0.311
+     - ``u_bds_a`` port 0, 675, +4.565 / +0.319
+     - ``u_sec`` port 0, 1701, +3.821 / +0.342
+   * - ``u_part1``
+     - ``u_part0`` across the channel
+     - +2.567 / +0.578
+     - ``u_gps_a`` port 1, 378, +5.059 / +0.253
+     - ``u_bds_a`` port 1, 1302, +4.583 / +0.333
+     - ``u_sec`` port 0, 657, +4.302 / +0.292
+   * - ``u_part2``
+     - ``u_part1`` across the channel
+     - +2.658 / +0.535
+     - ``u_gps_b`` port 1, 488, +4.910 / +0.321
+     - ``u_bds_b`` port 1, 1051, +4.834 / +0.351
+     - ``u_sec`` port 1, 1031, +4.506 / +0.343
+   * - ``u_part3``
+     - ``u_part2`` across the channel
+     - +2.612 / +0.553
+     - ``u_gps_b`` port 0, 1226, +3.847 / +0.384
+     - ``u_bds_b`` port 0, 662, +4.826 / +0.328
+     - ``u_sec`` port 1, 2076, +3.961 / +0.383
+
+The feedthrough inputs of ``u_part0``, driven from the top's west port, bind the feedthrough budget (+0.470 ns setup, +0.211 ns hold), while the instances driven by a neighbour keep more than 2.5 ns.
+The smallest table read setup margins are the secondary read of ``u_part0`` (+3.821 ns, 1,701 um from ``u_sec``) and the GPS read of ``u_part3`` (+3.847 ns), so the 7.0 ns budget of the south ports fits all four table contexts, and the hold margins of every table read lie between +0.25 and +0.39 ns.
+
 The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition.
 The top's flow and its sign-off read the PDK's own SRAM views unchanged.
 Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by an ``inv_8`` beside that, so the pair keeps the polarity and gives the pin a sharp edge.
