@@ -188,10 +188,13 @@ signoff-build:
 	$(MAKE) -j2 signoff-part signoff-top-route
 	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
 
+# The partition's hand-off views are written before the judging, because its
+# sign-off run compares them with the committed views/.
 signoff-part:
 	$(MAKE) $(PART_RESULTS)/6_final.odb
 	$(MAKE) part-eco
 	$(MAKE) PART_VARIANT=eco part-handoff
+	$(MAKE) handoff-part
 
 signoff-top-route:
 	test -s $(PART_CTS_ABSTRACT)/corr_part_fast.lib || $(MAKE) PART_ABSTRACT_DIR=$(PART_CTS_ABSTRACT) part-abstract-views

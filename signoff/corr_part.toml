@@ -93,3 +93,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Hand-off views, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/corr_part/corr_part.lef"
+built = "build/handoff/corr_part/corr_part.lef"
+
+[[rebuilt]]
+committed = "views/corr_part/corr_part_*.lib"
+built = "build/handoff/corr_part/corr_part_*.lib"
+
+[[rebuilt]]
+committed = "views/corr_part/corr_part_*_*.sdc"
+built = "build/handoff/corr_part/corr_part_*_*.sdc"
