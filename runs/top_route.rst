@@ -415,3 +415,6 @@ The wiring report of the ECO database (``make top-report``):
 
 The tree nets left the global router on met3 to met5, apart from the pin stacks, and 55 of 104 came back from detailed routing with more than 30 um on met1 and met2, against 34 of the earlier final database.
 The longest register-to-SRAM-row crossing of the earlier database (443 um from a north channel register across ``u_gps_a``) has a ``buf_8`` beside its register, and no register output crosses the row without one (0 found by the ECO stage).
+
+The wiring report fails on a database whose nets are not routed: on the global route database of run ``r9`` it stopped with ``FAIL wiring_report: 9752 nets are not routed`` (exit 1).
+The SRAM pin report of ``make top-report`` was not run on a bad input.
