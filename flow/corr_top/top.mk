@@ -5,7 +5,9 @@ include $(TOP_FLOW_DIR)/common.mk
 
 TOP_CONFIG  = $(TOP_FLOW_DIR)/config.mk
 TOP_WORK   ?= $(TOP_PROJECT_DIR)/build/corr_top
-TOP_THREADS ?= 4
+# Seven threads, beside the eight of the partition route that runs at the same
+# time in make signoff
+TOP_THREADS ?= 7
 TOP_RESULTS = $(TOP_WORK)/results/sky130hd/corr_top/base
 
 # Pass the inputs that a caller may override on to the flow

@@ -1,17 +1,21 @@
 # SRAM address and mask drivers
 
 # The SRAM Liberty limits the transition at addr0, addr1 and wmask0 to
-# 0.04 ns. At ss a clkinv_16 into such a pin gives about 0.03 ns when its own
-# input is sharp, and no buffer meets the limit. Each pin therefore gets an
-# inv_8 and a clkinv_16 in series, both standing beside it, which keeps the
-# polarity. Both are fixed, and the clkinv_16 and the two new nets are marked
-# dont_touch, so that repair neither resizes the last stage nor buffers the
-# wires after the inv_8. The inv_8 stays free of dont_touch, because the
-# resizer stops with an error when it must buffer a net before a dont_touch
-# load. This runs after the taps, on free sites.
+# 0.04 ns. At ss a clkinv_16 into such a pin gives about 0.03 ns only while
+# its own input stays under about 0.08 ns, and no buffer meets the limit. Each
+# pin therefore gets a buf_8, a clkinv_16 and a clkinv_16 in series, all three
+# beside it, which keeps the polarity. The buf_8 restores any edge that the
+# long request wires bring: with an inv_8 as the first stage instead, a 0.75 ns
+# edge at its input left 0.043 to 0.066 ns at the pins. All three are fixed,
+# and the two clkinv_16 cells and the three new nets are marked dont_touch, so
+# that repair neither resizes them nor buffers the wires after the buf_8. The
+# buf_8 stays free of dont_touch, because the resizer stops with an error when
+# it must buffer a net before a dont_touch load. This runs after the taps, on
+# free sites.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set first_master [[ord::get_db] findMaster sky130_fd_sc_hd__inv_8]
+set first_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set second_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set last_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -78,9 +82,9 @@ proc sram_driver_place {inst site} {
     $inst setPlacementStatus FIRM
 }
 
-# Insert the pair at every address and mask pin
-set pairs 0
-set lasts {}
+# Insert the chain at every address and mask pin
+set chains 0
+set held {}
 foreach sram [$block getInsts] {
     if {![string match sky130_sram_* [[$sram getMaster] getName]]} continue
     set macro [$sram getBBox]
@@ -98,6 +102,7 @@ foreach sram [$block getInsts] {
             [expr {[$macro yMax] - $py}] north]
         set side [lindex [lsort -real -stride 2 -index 0 $edges] 1]
         set last_width [$last_master getWidth]
+        set second_width [$second_master getWidth]
         set first_width [$first_master getWidth]
         switch $side {
             west  { set tx [expr {$px - 2 * $row_height - $last_width / 2}]; set ty $py }
@@ -106,33 +111,42 @@ foreach sram [$block getInsts] {
             north { set tx $px; set ty [expr {$py + 2 * $row_height}] }
         }
         set last_site [sram_driver_site $tx $ty $last_width]
-        set first_site [sram_driver_site [expr {[lindex $last_site 0] + $last_width / 2}] \
-            [expr {[lindex $last_site 1] + $row_height / 2}] $first_width]
+        set second_site [sram_driver_site [expr {[lindex $last_site 0] + $last_width / 2}] \
+            [expr {[lindex $last_site 1] + $row_height / 2}] $second_width]
+        set first_site [sram_driver_site [expr {[lindex $second_site 0] + $second_width / 2}] \
+            [expr {[lindex $second_site 1] + $row_height / 2}] $first_width]
 
-        # Wire net, inv_8, clkinv_16 and pin in series
+        # Wire net, buf_8, clkinv_16, clkinv_16 and pin in series
         set name "sramdrv_[regsub -all {[^A-Za-z0-9]+} [$sram getName]_$port _]"
         set first [odb::dbInst_create $block $first_master ${name}_first]
+        set second [odb::dbInst_create $block $second_master ${name}_second]
         set last [odb::dbInst_create $block $last_master ${name}_last]
-        set middle_net [odb::dbNet_create $block ${name}_middle]
+        set first_net [odb::dbNet_create $block ${name}_restored]
+        set second_net [odb::dbNet_create $block ${name}_middle]
         set pin_net [odb::dbNet_create $block ${name}_pin]
         $iterm disconnect
         [$first findITerm A] connect $net
-        [$first findITerm Y] connect $middle_net
-        [$last findITerm A] connect $middle_net
+        [$first findITerm X] connect $first_net
+        [$second findITerm A] connect $first_net
+        [$second findITerm Y] connect $second_net
+        [$last findITerm A] connect $second_net
         [$last findITerm Y] connect $pin_net
         $iterm connect $pin_net
-        $middle_net setDoNotTouch 1
-        $pin_net setDoNotTouch 1
+        foreach held_net [list $first_net $second_net $pin_net] {
+            $held_net setDoNotTouch 1
+        }
         sram_driver_place $last $last_site
+        sram_driver_place $second $second_site
         sram_driver_place $first $first_site
-        lappend lasts $last
-        incr pairs
+        lappend held $second $last
+        incr chains
     }
 }
+puts "top_sram_drivers: $chains driver chains"
 
 # Keep the clkinv_16 cells from repair
 # The power grid script connects their supplies first, because global
 # connection skips a cell that is already don't-touch.
-foreach last $lasts {
-    $last setDoNotTouch 1
+foreach inst $held {
+    $inst setDoNotTouch 1
 }
