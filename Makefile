@@ -25,47 +25,71 @@ all: part-all
 
 part-all: part-abstract
 
-# Each stage starts from the saved database of the stage before it and
-# builds that stage first only when its database is missing.
-part-synth:
+# Stage stamps of the partition
+# The ECO variant has no flow stages of its own: its rules are in eco.mk.
+include $(ROOT)/scripts/stamps.mk
+ifneq ($(PART_VARIANT),eco)
+PART_STAMPS := $(PART_WORK)/stamps/$(PART_VARIANT)
+PART_HOOKS := $(ROOT)/flow/scripts
+PART_SETTINGS := $(ROOT)/flow/corr_part/config.mk
+$(eval $(call stamp_rule,$(PART_STAMPS)/synth.sum,$(call stamp_files,$(PART_SETTINGS) \
+	$(sort $(wildcard $(ROOT)/rtl/part/*.sv)) $(ROOT)/constraints/corr_part_func.sdc),$(PART_ARGS)))
+$(eval $(call stamp_rule,$(PART_STAMPS)/floorplan.sum,$(call stamp_files,$(PART_SETTINGS) \
+	$(addprefix $(PART_HOOKS)/,part_floorplan.tcl part_pins.tcl scan_replace.tcl part_pdn.tcl)),$(PART_ARGS)))
+$(eval $(call stamp_rule,$(PART_STAMPS)/place.sum,$(call stamp_files,$(PART_SETTINGS) \
+	$(addprefix $(PART_HOOKS)/,part_regions.tcl scan_stitch.tcl cell_padding.tcl part_place_repair.tcl)),$(PART_ARGS)))
+$(eval $(call stamp_rule,$(PART_STAMPS)/cts.sum,$(call stamp_files,$(PART_SETTINGS) \
+	$(addprefix $(PART_HOOKS)/,cell_padding.tcl part_cts_repair.tcl) $(ROOT)/constraints/corr_part_func.sdc),$(PART_ARGS)))
+$(eval $(call stamp_rule,$(PART_STAMPS)/route.sum,$(call stamp_files,$(PART_SETTINGS) \
+	$(addprefix $(PART_HOOKS)/,part_global_route.tcl cell_padding.tcl antenna_jumpers.tcl)),$(PART_ARGS)))
+$(eval $(call stamp_rule,$(PART_STAMPS)/final.sum,$(call stamp_files,$(PART_SETTINGS)),$(PART_ARGS)))
+
+# Each stage starts from the saved database of the stage before it, and
+# that stage is built first when its database is missing or older than its
+# stamp or the database before it. A stage run by name writes its own stamp
+# first, so that its database is not built again on the next call.
+part-synth: | $(PART_STAMPS)/synth.sum
 	$(ORFS_PART) synth
 
-$(PART_RESULTS)/1_synth.odb:
+# The flow's own synthesis rule goes by dates, so its results are removed
+$(PART_RESULTS)/1_synth.odb: $(PART_STAMPS)/synth.sum
+	rm -f $(PART_RESULTS)/1_*
 	$(MAKE) part-synth
 
-part-floorplan: | $(PART_RESULTS)/1_synth.odb
+part-floorplan: | $(PART_RESULTS)/1_synth.odb $(PART_STAMPS)/floorplan.sum
 	$(ORFS_PART) do-floorplan
 
-$(PART_RESULTS)/2_floorplan.odb:
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_STAMPS)/floorplan.sum
 	$(MAKE) part-floorplan
 
-part-place: | $(PART_RESULTS)/2_floorplan.odb
+part-place: | $(PART_RESULTS)/2_floorplan.odb $(PART_STAMPS)/place.sum
 	$(ORFS_PART) do-place
 
-part-global-place: | $(PART_RESULTS)/2_floorplan.odb
+part-global-place: | $(PART_RESULTS)/2_floorplan.odb $(PART_STAMPS)/place.sum
 	$(ORFS_PART) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(PART_RESULTS)/3_place.odb:
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(PART_STAMPS)/place.sum
 	$(MAKE) part-place
 
-part-cts: | $(PART_RESULTS)/3_place.odb
+part-cts: | $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.sum
 	$(ORFS_PART) do-cts
 
-$(PART_RESULTS)/4_cts.odb:
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_STAMPS)/cts.sum
 	$(MAKE) part-cts
 
-part-route: | $(PART_RESULTS)/4_cts.odb
+part-route: | $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.sum
 	$(ORFS_PART) do-route
 
-$(PART_RESULTS)/5_route.odb:
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/route.sum
 	$(MAKE) part-route
 
-part-final: | $(PART_RESULTS)/5_route.odb
+part-final: | $(PART_RESULTS)/5_route.odb $(PART_STAMPS)/final.sum
 	$(ORFS_PART) do-finish
 	$(ORFS_PART) do-gds
 
-$(PART_RESULTS)/6_final.odb:
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(PART_STAMPS)/final.sum
 	$(MAKE) part-final
+endif
 
 # Write one timing view per session, so that each view has its own corner.
 part-abstract: | $(PART_RESULTS)/6_final.odb
@@ -164,11 +188,25 @@ include $(ROOT)/scripts/views.mk
 HANDOFF := $(ROOT)/build/handoff
 .PHONY: part-handoff signoff
 
-part-handoff: | $(PART_RESULTS)/6_final.odb
-	$(MAKE) PART_ABSTRACT_STAGE=6_final PART_ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef part-abstract-views
+# The partition's final abstract, which the top's ECO stage and checks read,
+# and its abstract after the clock tree, on which the top is placed and routed
+PART_ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
+PART_FINAL_ABSTRACT := $(PART_WORK)/abstract
+PART_CTS_ABSTRACT := $(PART_WORK)/abstract_cts
+$(eval $(call stamp_rule,$(PART_WORK)/stamps/abstract.sum,$(call stamp_files,$(ROOT)/constraints/corr_part_func.sdc \
+	$(addprefix $(ROOT)/flow/scripts/,part_abstract.tcl part_abstract_antenna.tcl)),))
+
+$(PART_FINAL_ABSTRACT)/corr_part_fast.lib: $(PART_ECO_RESULTS)/6_final.gds $(PART_WORK)/stamps/abstract.sum
+	$(MAKE) PART_VARIANT=eco PART_ABSTRACT_DIR=$(PART_FINAL_ABSTRACT) PART_ABSTRACT_STAGE=6_final \
+		PART_ABSTRACT_SPEF=$(PART_ECO_RESULTS)/6_final.spef part-abstract-views
+
+$(PART_CTS_ABSTRACT)/corr_part_fast.lib: $(PART_RESULTS)/4_cts.odb $(PART_WORK)/stamps/abstract.sum
+	$(MAKE) PART_ABSTRACT_DIR=$(PART_CTS_ABSTRACT) part-abstract-views
+
+part-handoff: $(PART_FINAL_ABSTRACT)/corr_part_fast.lib
 	@mkdir -p $(HANDOFF)/corr_part
-	cp $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $(HANDOFF)/corr_part/
-	cp $(PART_ABSTRACT_DIR)/corr_part.lef $(PART_ABSTRACT_DIR)/corr_part_*.lib $(HANDOFF)/corr_part/
+	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_ECO_RESULTS)/6_final.v $(PART_ECO_RESULTS)/6_final.spef $(HANDOFF)/corr_part/
+	cp $(PART_FINAL_ABSTRACT)/corr_part.lef $(PART_FINAL_ABSTRACT)/corr_part_*.lib $(HANDOFF)/corr_part/
 	cp $(ROOT)/constraints/corr_part_func.sdc $(ROOT)/constraints/corr_part_shift.sdc $(HANDOFF)/corr_part/
 	@echo "part-handoff: views in $(HANDOFF)/corr_part"
 
@@ -176,11 +214,9 @@ part-handoff: | $(PART_RESULTS)/6_final.odb
 # The top is placed and routed on the partition's abstract after its clock
 # tree, while the partition routes, because the partition's outline, pins and
 # blockages are fixed by then. The top's ECO stage and every check after it
-# read the partition's final views, written from its ECO database. Every stage
-# is built only when its database is missing, so a run that stops resumes
-# from the last saved stage.
-PART_ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
-PART_CTS_ABSTRACT := $(PART_WORK)/abstract_cts
+# read the partition's final views, written from its ECO database. A stage is
+# built when its database is missing or older than its stamp or the database
+# before it, so a run that stops resumes from the last saved stage.
 .PHONY: signoff-build signoff-part signoff-top-route signoff-judge
 
 signoff-build:
@@ -191,13 +227,12 @@ signoff-build:
 # The partition's hand-off views are written before the judging, because its
 # sign-off run compares them with the committed views/.
 signoff-part:
-	$(MAKE) $(PART_RESULTS)/6_final.odb
-	$(MAKE) part-eco
-	$(MAKE) PART_VARIANT=eco part-handoff
+	$(MAKE) part-handoff
 	$(MAKE) handoff-part
 
-signoff-top-route:
-	test -s $(PART_CTS_ABSTRACT)/corr_part_fast.lib || $(MAKE) PART_ABSTRACT_DIR=$(PART_CTS_ABSTRACT) part-abstract-views
+# A new abstract after the clock tree starts the top again from synthesis
+signoff-top-route: $(PART_CTS_ABSTRACT)/corr_part_fast.lib
+	if [ $(PART_CTS_ABSTRACT)/corr_part_fast.lib -nt $(TOP_RESULTS)/1_synth.odb ]; then rm -f $(TOP_RESULTS)/1_synth.odb; fi
 	$(MAKE) TOP_PART_DIR=$(PART_CTS_ABSTRACT) $(TOP_RESULTS)/6_final.odb
 
 # The two sign-off runs and the checks that need neither of them run side by

@@ -16,15 +16,16 @@ part-eco: $(ECO_RESULTS)/6_final.gds
 
 part-eco-parasitics: $(ECO_SPEF_DIR)/slow.spef
 
+$(eval $(call stamp_rule,$(PART_WORK)/stamps/eco/repair.sum,$(call stamp_files,$(ROOT)/flow/corr_part/eco.mk \
+	$(addprefix $(ROOT)/flow/scripts/,eco.tcl part_global_route.tcl cell_padding.tcl) $(ROOT)/constraints/corr_part_func.sdc),))
+
 # Extract the source database at each corner
-$(ECO_SPEF_DIR)/slow.spef: $(ECO_SOURCE)/6_final.odb
+$(ECO_SPEF_DIR)/slow.spef: $(ECO_SOURCE)/6_final.odb $(PART_WORK)/stamps/eco/repair.sum
 	@mkdir -p $(ECO_SPEF_DIR)
 	ECO_STAGE=extract $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract
 
 # Repair, reroute and fill
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF_DIR)/slow.spef $(ROOT)/flow/scripts/eco.tcl \
-		$(ROOT)/flow/scripts/part_global_route.tcl $(ROOT)/flow/scripts/cell_padding.tcl \
-		$(ROOT)/constraints/corr_part_func.sdc
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF_DIR)/slow.spef $(PART_WORK)/stamps/eco/repair.sum
 	ECO_STAGE=repair $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco
 
 # Write the final database, netlist, SPEF and GDS with the flow's own steps

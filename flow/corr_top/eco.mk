@@ -31,7 +31,13 @@ top-eco: | $(TOP_RESULTS)/6_final.odb
 	rm -f $(TOP_ECO_RESULTS)/6_final.gds
 	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: | $(TOP_RESULTS)/6_final.odb
+$(eval $(call stamp_rule,$(TOP_STAMPS)/$(TOP_ECO_VARIANT).sum,$(call stamp_files,$(TOP_SETTINGS) $(TOP_FLOW_DIR)/eco.mk \
+	$(TOP_SDC_FILE) $(addprefix $(TOP_HOOKS)/,eco.tcl top_eco_edits.tcl top_buffers.tcl top_global_route.tcl \
+	top_padding.tcl)),threads $(TOP_THREADS) root buffer $(TOP_ECO_ROOT_BUFFER)))
+
+# The ECO stage reads the partition's final views
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/$(TOP_ECO_VARIANT).sum \
+		$(TOP_PART_FAST_LIB) $(TOP_PART_GDS)
 	@mkdir -p $(TOP_ECO_SPEF_DIR)/first $(TOP_ECO_SPEF_DIR)/second $(TOP_ECO_RESULTS)
 	ECO_STAGE=extract $(TOP_ECO_FIRST) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract_first
 	ECO_STAGE=repair $(TOP_ECO_FIRST) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_first

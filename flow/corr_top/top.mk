@@ -19,64 +19,90 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-outline top-synth top-floorplan top-place top-cts top-route top-finish \
 	top-global-route top-timing top-image top-clean-floorplan top-clean
 
-# Derive the die from the partition and SRAM sizes. A changed outline takes
-# effect once the floorplan is built again (make top-clean-floorplan).
+# Stage stamps of the top
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_HOOKS = $(TOP_PROJECT_DIR)/flow/scripts
+TOP_SETTINGS = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/common.mk
+$(eval $(call stamp_rule,$(TOP_STAMPS)/synth.sum,$(call stamp_files,$(TOP_SETTINGS) $(TOP_VERILOG_FILES) \
+	$(TOP_SDC_FILE)),threads $(TOP_THREADS)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/outline.sum,$(call stamp_files,$(TOP_FLOW_DIR)/common.mk \
+	$(TOP_PROJECT_DIR)/scripts/top_outline.py),))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/floorplan.sum,$(call stamp_files,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/, \
+	top_macros.tcl top_pins.tcl top_tapcell.tcl top_sram_drivers.tcl top_pdn.tcl scan_replace.tcl)),threads $(TOP_THREADS)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/place.sum,$(call stamp_files,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/, \
+	top_place.tcl top_padding.tcl scan_stitch.tcl top_resize.tcl top_read_registers.tcl top_place_repair.tcl \
+	top_buffers.tcl)),threads $(TOP_THREADS)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/cts.sum,$(call stamp_files,$(TOP_SETTINGS) $(TOP_SDC_FILE) $(addprefix $(TOP_HOOKS)/, \
+	top_cts_pre.tcl top_padding.tcl top_cts_repair.tcl top_buffers.tcl top_clock_report.tcl)),threads $(TOP_THREADS)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/route.sum,$(call stamp_files,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/, \
+	top_global_route.tcl top_padding.tcl antenna_jumpers.tcl)),threads $(TOP_THREADS)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/finish.sum,$(call stamp_files,$(TOP_SETTINGS)),threads $(TOP_THREADS)))
+
+# Derive the die from the partition and SRAM sizes
+# The file is replaced only when its content changes, because the final
+# abstract, which the ECO stage reads, is newer than the floorplan but has the
+# same outline.
 top-outline: $(TOP_WORK)/outline.mk
 
-$(TOP_WORK)/outline.mk: $(TOP_PART_LEF) $(TOP_FLOW_DIR)/common.mk $(TOP_PROJECT_DIR)/scripts/top_outline.py
+$(TOP_WORK)/outline.mk: $(TOP_PART_LEF) $(TOP_STAMPS)/outline.sum
 	@mkdir -p $(TOP_WORK)
 	python3 $(TOP_PROJECT_DIR)/scripts/top_outline.py --part-lef $(TOP_PART_LEF) \
 		$(foreach m,$(TOP_SRAM_ROW),--sram-lef $(TOP_SRAM_DIR)/lef/$(m).lef) \
 		--margin $(TOP_CORE_MARGIN) --south $(TOP_SOUTH_CHANNEL) --north $(TOP_NORTH_CHANNEL) \
 		--sram-end $(TOP_SRAM_END) --sram-gap $(TOP_SRAM_GAP) --part-gap $(TOP_PART_GAP) \
 		--port-strip $(TOP_PORT_STRIP) \
-		--output $(TOP_WORK)/outline.mk
+		--output $(TOP_WORK)/outline.mk.new
+	if cmp -s $(TOP_WORK)/outline.mk.new $@; then rm $(TOP_WORK)/outline.mk.new; else mv $(TOP_WORK)/outline.mk.new $@; fi
 
-# Each stage starts from the saved database of the stage before it and
-# builds that stage first only when its database is missing, so that an edit
-# to a later hook reruns only the stages from that hook on.
-top-synth:
+# Each stage starts from the saved database of the stage before it, and
+# that stage is built first when its database is missing or older than its
+# stamp or the database before it. The partition abstract is no prerequisite
+# of synthesis, since the ECO stage reads a newer one: make signoff starts
+# the top again when its abstract after the clock tree changes.
+top-synth: | $(TOP_STAMPS)/synth.sum
 	$(TOP_ORFS) synth
 
-$(TOP_RESULTS)/1_synth.odb:
+# The flow's own synthesis rule goes by dates, so its results are removed
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum
+	rm -f $(TOP_RESULTS)/1_*
 	$(MAKE) top-synth
 
-top-floorplan: | $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk
+top-floorplan: | $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_STAMPS)/floorplan.sum
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/2_floorplan.odb:
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_STAMPS)/floorplan.sum
 	$(MAKE) top-floorplan
 
-top-place: | $(TOP_RESULTS)/2_floorplan.odb
+top-place: | $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
 
-$(TOP_RESULTS)/3_place.odb:
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sum
 	$(MAKE) top-place
 
-top-cts: | $(TOP_RESULTS)/3_place.odb
+top-cts: | $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sum
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/4_cts.odb:
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sum
 	$(MAKE) top-cts
 
-top-route: | $(TOP_RESULTS)/4_cts.odb
+top-route: | $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) do-route
 
 # Global route alone, to judge a change before detailed routing
 top-global-route: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb:
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sum
 	$(MAKE) top-route
 
 # The partition's layout may still be routing when the top finishes. The
 # partition cells of this GDS are then left empty, and the ECO stage writes
 # the GDS that is judged, with the partition's final layout.
-top-finish: | $(TOP_RESULTS)/5_route.odb
+top-finish: | $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sum
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds $(if $(TOP_PART_GDS),,GDS_ALLOW_EMPTY=corr_part)
 
-$(TOP_RESULTS)/6_final.odb:
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sum
 	$(MAKE) top-finish
 
 # Scripted ECO on the routed database
