@@ -137,18 +137,38 @@ TOP_REPORT_SIGNOFF ?= $(TOP_PROJECT_DIR)/build/signoff/corr_top
 TOP_REPORT_DIR ?= $(TOP_WORK)/report
 TOP_REPORT_SC = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 TOP_REPORT_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
-.PHONY: top-report
+.PHONY: top-report top-report-case
+
+# $(call top_sram_pins,CORNER,ABSTRACT_CORNER,SRAM_LIBS,REPORT)
+top_sram_pins = REPORT_CORNER=$(1) REPORT_ODB=$(TOP_REPORT_RESULTS)/6_final.odb REPORT_SDC=$(TOP_SDC_FILE) \
+	REPORT_SPEF=$(TOP_REPORT_SIGNOFF)/parasitics/$(1).spef \
+	REPORT_LIBS="$(TOP_REPORT_SC)$(1).lib $(3) $(TOP_PART_DIR)/corr_part_$(2).lib" \
+	openroad -no_splash -exit -threads $(TOP_THREADS) $(TOP_PROJECT_DIR)/flow/scripts/top_sram_pin_report.tcl > $(4) 2>&1
+
 top-report:
 	@mkdir -p $(TOP_REPORT_DIR)
 	openroad -no_splash -python -exit $(TOP_PROJECT_DIR)/scripts/wiring_report.py \
 		--odb $(TOP_REPORT_RESULTS)/6_final.odb > $(TOP_REPORT_DIR)/wiring.rpt 2>&1 \
 		|| { tail -n 5 $(TOP_REPORT_DIR)/wiring.rpt; exit 1; }
 	grep -A8 -E '^(Clock wiring|Longest|Antenna)' $(TOP_REPORT_DIR)/wiring.rpt | head -n 60
+	@status=0; \
 	for corner in ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast; do \
-		REPORT_CORNER=$${corner%%:*} REPORT_ODB=$(TOP_REPORT_RESULTS)/6_final.odb REPORT_SDC=$(TOP_SDC_FILE) \
-		REPORT_SPEF=$(TOP_REPORT_SIGNOFF)/parasitics/$${corner%%:*}.spef \
-		REPORT_LIBS="$(TOP_REPORT_SC)$${corner%%:*}.lib $(TOP_REPORT_SRAM_LIBS) $(TOP_PART_DIR)/corr_part_$${corner##*:}.lib" \
-		openroad -no_splash -exit -threads $(TOP_THREADS) $(TOP_PROJECT_DIR)/flow/scripts/top_sram_pin_report.tcl \
-			> $(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt 2>&1 || { tail -n 5 $(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt; exit 1; }; \
+		echo "top-report: SRAM address and mask pins at $${corner%%:*}"; \
+		$(call top_sram_pins,$${corner%%:*},$${corner##*:},$(TOP_REPORT_SRAM_LIBS),$(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt) \
+			|| { status=1; tail -n 3 $(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt; }; \
 		grep '^top_sram_pins' $(TOP_REPORT_DIR)/sram_pins_$${corner%%:*}.rpt; \
+	done; \
+	exit $$status
+
+# A view whose pin limit is tightened to 0.02 ns must fail the pin report.
+# The copy is made at run time in the report folder and never committed.
+top-report-case:
+	@mkdir -p $(TOP_REPORT_DIR)/case
+	@for lib in $(TOP_REPORT_SRAM_LIBS); do \
+		sed 's/max_transition *: *0\.04;/max_transition : 0.02;/' $$lib > $(TOP_REPORT_DIR)/case/$$(basename $$lib); \
 	done
+	@echo "Case SRAM pin limit 0.02 ns: expect a failure"
+	@if $(call top_sram_pins,ss_100C_1v60,slow,$(addprefix $(TOP_REPORT_DIR)/case/,$(notdir $(TOP_REPORT_SRAM_LIBS))),$(TOP_REPORT_DIR)/case/sram_pins_ss.rpt); then \
+		echo "  not caught"; exit 1; fi
+	@grep '^FAIL top_sram_pins' $(TOP_REPORT_DIR)/case/sram_pins_ss.rpt | sed 's/^/  /'
+	@grep -q '^FAIL top_sram_pins' $(TOP_REPORT_DIR)/case/sram_pins_ss.rpt || { echo "  failed before the report"; exit 1; }

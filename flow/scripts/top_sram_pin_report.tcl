@@ -64,3 +64,9 @@ foreach delay {max min} {
 }
 report_checks -to $pins -path_delay max -digits 3 -fields {slew cap}
 report_checks -to $pins -path_delay min -digits 3 -fields {slew cap}
+
+# Fail on any pin over its limit
+if {$over > 0} {
+    puts [format "FAIL top_sram_pins: %s, %d pins over the limit" $corner $over]
+    exit 1
+}
