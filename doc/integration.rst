@@ -217,6 +217,6 @@ The smallest table read setup margins are the secondary read of ``u_part0`` (+3.
 
 The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition.
 The top's flow and its sign-off read the PDK's own SRAM views unchanged.
-Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by an ``inv_8`` beside that, so the pair keeps the polarity and gives the pin a sharp edge.
-Both cells are placed at the floorplan and fixed, and the ``clkinv_16`` and the two short nets are marked dont_touch, so no later repair changes them.
+Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by a second ``clkinv_16`` and a ``buf_8`` beside that, so the chain keeps the polarity and gives the pin a sharp edge whatever edge arrives at the ``buf_8``.
+The three cells are placed at the floorplan and fixed, and the two ``clkinv_16`` cells and the three short nets are marked dont_touch, so no later repair changes them.
 The PDK LEF gives the SRAM inputs no antenna gate area, so the antenna checks do not see these pins as gates, and the nets to them are a few microns long.
