@@ -1,5 +1,12 @@
 # Top placement repair
 
+# Keep repair off the platform's dont-use cells
+# The detailed placement stage sets no dont-use list, and without it the
+# long-wire repair below chose 19 probe_p_8 and 4 probec_p_8 cells, whose
+# met5 outputs shorted to the met5 straps (27 to 31 violations that detailed
+# routing could not clear in run r10).
+set_dont_use $::env(DONT_USE_CELLS)
+
 estimate_parasitics -placement
 puts "top_place_repair: before repair"
 report_wns
