@@ -67,6 +67,43 @@ set core [$block getCoreArea]
 set tech [ord::get_db_tech]
 set top_layer [[$tech findLayer met4] getRoutingLevel]
 
+# Read the platform's dont-use list
+proc dont_use_patterns {} {
+    set path $::env(FLOW_HOME)/platforms/sky130hd/config.mk
+    set stream [open $path]
+    set text [string map [list "\\\n" " "] [read $stream]]
+    close $stream
+    set patterns {}
+    foreach {match cells} [regexp -all -inline -line {^\s*export\s+DONT_USE_CELLS\s*\+?=\s*(.*)$} $text] {
+        lappend patterns {*}$cells
+    }
+    if {![llength $patterns]} {
+        error "check_floorplan: no DONT_USE_CELLS read from $path"
+    }
+    return $patterns
+}
+
+# List the cells whose master is on that list
+proc dont_use_found {block patterns} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $master]} {
+                lappend found "[$inst getName] ($master)"
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Check that no cell is on the dont-use list
+set dont_use [dont_use_patterns]
+set found [dont_use_found $block $dont_use]
+verdict "cells: dont-use" [expr {![llength $found]}] \
+    [expr {[llength $found] ? "[llength $found] cells: [join [lrange $found 0 4] {, }]" : "none of [llength $dont_use] dont-use masters placed"}]
+
 # Measure the utilization of the placed core, without fill and decap cells
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -286,6 +323,10 @@ if {[info exists ::env(CHECK_TOP_ODB)] && $::env(CHECK_TOP_ODB) ne ""} {
     verdict "top: macro order" [expr {$placed_order eq $order}] "west to east: $placed_order"
     verdict "top: macro orientation" [expr {![llength $turned]}] \
         [expr {[llength $turned] ? [join $turned "; "] : "copy A R0, copy B MY"}]
+
+    set found [dont_use_found $top $dont_use]
+    verdict "top: dont-use" [expr {![llength $found]}] \
+        [expr {[llength $found] ? "[llength $found] cells: [join [lrange $found 0 4] {, }]" : "none of [llength $dont_use] dont-use masters placed"}]
 
     # Measure the top's utilization of the core outside the macros
     # The partitions and SRAMs fill most of the core, so the figure counts
