@@ -3,7 +3,7 @@ Perlis-CORR design review
 
 The architecture was reviewed before design work by working concrete cases through it, and every fault that could be shown was fixed in Perlis-CORR specification.
 R1 to R12 come from that review and R13 to R15 from a second reading of the architecture.
-R16 to R19 are faults of the flow found at sign-off, each fixed in the scripts that build the layout.
+R16 to R21 are faults of the flow found at sign-off or in its runs, each fixed in the scripts that build the layout.
 No fix eases a requirement.
 
 A row stays open until the test or run that covers it exists and passes.
@@ -132,4 +132,16 @@ The last two columns name that test or run and its result at commit da217df or l
      - A register in the north channel drove a repeater 443 um away in the south channel across ``u_gps_a``, where no repeater can stand, and missed its slew and capacitance limits.
      - Placement repair puts a ``buf_8`` beside every register whose output has a load more than 300 um away across the SRAM row, so the long wire is driven by a strong buffer.
      - Final build: 57 register outputs buffered at placement and none left by the ECO stage, so no register drives across the SRAM row without a ``buf_8`` beside it (runs/top_route.rst). The longest nets are now the measurement merge's read controls, open under corr_top:electrical
+     - Closed
+   * - R20
+     - Serious
+     - The long-wire repair at the top's placement ran in the detailed placement stage, which sets no dont-use list, and chose 23 probe cells (``probe_p_8``, ``probec_p_8``). Their outputs are met5 shapes, which shorted to the met5 straps, and detailed routing of run ``r10`` stayed at 26 to 31 violations.
+     - The placement repair hook sets the platform's dont-use list before it repairs. The floorplan rules fail on any cell of that list in the partition or the top.
+     - ``make check-floorplan``: fails on the placement of run ``r10`` (23 cells) and on tests/cases/dont_use_cell.tcl, passes on the partition's final database. Run ``r11`` placement: no probe cell (runs/top_route.rst)
+     - Closed
+   * - R21
+     - Minor
+     - Stages were rebuilt only when their database was missing, and the ECO stages by the dates of their scripts. A changed hook left a stale database in a kept build folder, and a new checkout over a kept build folder redid the partition's ECO stage because every checked-out file was newer.
+     - Each stage of both levels, the partition's two abstracts and both ECO stages keep a stamp with the checksums of their scripts and settings (scripts/stamps.mk), and are rebuilt when the stamp changes or the stage before them was rebuilt.
+     - A stand-in flow that only writes each stage's database: no stage on a second run or after every script was touched, the top from placement after an edit of its placement hook, the partition from floorplan and the top from synthesis after an edit of the partition's grid script, and each stage of the CI sequence once. CI passes with it (commit 4fc0ef4)
      - Closed

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on the committed sources named in its row, with the thread count pinned in the flow settings (8 for the partition, 4 for the top).
+Every run below was made on the committed sources named in its row, with the thread count pinned in the flow settings (8 for the partition, 4 for the top up to run ``r9`` and 7 from run ``r10`` on).
 Timing is at the slow corner (ss, 100 C, 1.60 V) with 5% OCV and 0.37 ns setup uncertainty, from the flow's own parasitic estimate at the stage named, so it is not sign-off timing.
 Hold is the worst hold slack over both corners.
 Records of the runs that decided something are linked in the last column. The partition's ECO ran on 6 threads.
@@ -318,4 +318,14 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 0
      - 201,648
+     - :doc:`top_route`
+   * - ``corr_top`` ``r10``, SRAM driver chains, long-wire repair, 7 threads
+     - 9c1f7c5
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 26 to 31 (met5 shorts at probe cells)
+     - 
      - :doc:`top_route`

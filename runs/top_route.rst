@@ -418,3 +418,34 @@ The longest register-to-SRAM-row crossing of the earlier database (443 um from a
 
 The wiring report fails on a database whose nets are not routed: on the global route database of run ``r9`` it stopped with ``FAIL wiring_report: 9752 nets are not routed`` (exit 1).
 The SRAM pin report of ``make top-report`` was not run on a bad input.
+
+Run r10: probe cells from the long-wire repair
+----------------------------------------------
+
+Run ``r10`` rebuilt the top from its floorplan at commit 9c1f7c5 with the fixes of the clean-checkout build: supply connection of the don't-touch SRAM drivers, the long-wire repair at placement, the ECO root buffer, and a new driver chain at each SRAM address and mask pin (``buf_8``, ``clkinv_16``, ``clkinv_16``).
+The partition's stages were kept from the clean-checkout build, whose inputs had not changed.
+
+The floorplan connected every supply pin of the 327 driver cells (0 open, read from the floorplan database).
+Placement repair found 259 long wires and inserted 294 buffers.
+Global routing ended without overflow, and jumpers repaired 527 antenna violations on 432 nets.
+
+Detailed routing did not converge.
+From the 35th iteration on it stayed between 26 and 31 violations, all shorts and spacing on met5:
+
+.. code-block:: text
+
+   Viol/Layer        met5
+   Metal Spacing        8
+   Short               23
+
+   violation type: Short
+           srcs: net:VDD net:net5927
+           bbox = (2442.2600, 63.6800) - (2443.8600, 64.6000) on Layer met5
+
+Each short lies on a horizontal met5 strap, at the output pin of a ``sky130_fd_sc_hd__probe_p_8`` or ``probec_p_8`` cell (``wire5931`` drives ``net5927`` from (2439.38, 65.28) um).
+The long-wire repair had chosen 19 ``probe_p_8`` and 4 ``probec_p_8`` cells, whose outputs are met5 shapes.
+They are on the platform's dont-use list, but the flow's detailed placement stage sets no dont-use list, and the repair ran in that stage's hook.
+The run was stopped in detailed routing.
+
+The placement repair hook now sets the platform's dont-use list first, and the floorplan rules fail on any cell of that list in either level (on this run's placement: 23 cells).
+A test session of the global router showed that the layer of the jumpers was not the cause: with jumpers held to met4, the global route still had met5 guides at the same pins.
