@@ -234,6 +234,9 @@ if {"liberty" in $views} {
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# Take back the corner name, which the top's SDC sets for its SRAM derate
+set corner $::env(VIEWS_CORNER)
+
 # Read the parasitics again, because the SDC's loads reach the nets only then
 read_parasitics $spef
 progress [format "read %s, setup %.3f ns, hold %.3f ns" [file tail $::env(VIEWS_SDC)] \
