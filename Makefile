@@ -223,9 +223,10 @@ signoff-build:
 	$(MAKE) $(PART_RESULTS)/4_cts.odb
 	$(MAKE) -j2 signoff-part signoff-top-route
 	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
+	$(MAKE) handoff-top
 
-# The partition's hand-off views are written before the judging, because its
-# sign-off run compares them with the committed views/.
+# The hand-off views of both levels are written before the judging, because
+# each sign-off run compares them with the committed views/.
 signoff-part:
 	$(MAKE) part-handoff
 	$(MAKE) handoff-part
