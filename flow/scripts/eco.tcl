@@ -258,13 +258,19 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_se
 detailed_route {*}$route_arguments
 
 # Repair antennas that the new wires break
+# Each round routes the repaired nets again, which can break a rule on a net
+# that passed before. In run r11 the fifth round left u_cfg_router/net4793
+# 4.7% over its met3 ratio, so the rounds go on to twice the flow's count, and
+# the stage stops if any violation is left.
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+while {[check_antennas] && $antenna_rounds < 2 * $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     detailed_route {*}$route_arguments
     incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {
+    error "ECO: antenna violations left after $antenna_rounds rounds"
+}
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
