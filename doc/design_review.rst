@@ -112,20 +112,20 @@ The last two columns name that test or run and its result at commit da217df or l
    * - R16
      - Serious
      - The kit's SRAM Liberty limits the transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which no buffer meets. The top was signed off on edited copies of the SRAM views without that limit. Timed on the kit's own view, 92 of the 109 pins of the earlier ECO database were over it, the worst at 0.528 ns.
-     - The top is judged on the kit's own views. The macro hook places an ``inv_8`` and a ``clkinv_16`` on free sites beside every such pin, the ``clkinv_16`` driving the pin and the ``inv_8`` driving it with a sharp edge, so the polarity is kept. Both are placed before global placement and kept from repair.
-     - ``make top-report``, slew at every such pin at ss, tt and ff on the final database: 0.043 to 0.066 ns at ss (all 109 over 0.04 ns), worst 0.0402 ns at tt (1 over) and 0.0303 ns at ff (none over), setup at least +4.160 ns and hold at least +0.313 ns at those pins, in the clean-checkout build (runs/top_route.rst). Listed under corr_top:electrical in signoff/pending
-     - Open
+     - The top is judged on the kit's own views. The macro hook places a ``buf_8``, a ``clkinv_16`` and a ``clkinv_16`` on free sites beside every such pin, so the polarity is kept and the last stage gets a sharp edge whatever edge the request wire brings. An ``inv_8`` first stage passed on the 0.75 ns edges of the long request wires. All three are placed before global placement and the two inverters are kept from repair.
+     - ``make top-report``, slew at every such pin at ss, tt and ff on the final database of run ``r11``: at most 0.0397 ns at ss, 0.0261 ns at tt and 0.0200 ns at ff, none over 0.04 ns, setup at least +4.703 ns and hold at least +0.239 ns at those pins (runs/top_route.rst). The clean-checkout build with the ``inv_8`` first stage had 0.043 to 0.066 ns at ss. ``make top-report-case`` fails on a limit of 0.02 ns
+     - Closed
    * - R17
      - Serious
      - The top's clock tree crossed the SRAM row, where the global router has no capacity, and the router's overflow rounds moved tree nets onto met1 and met2 (2.4 mm to the ``clk`` pin of ``u_part0`` in run r3). A leaf of eight registers spread over 640 um of the south channel and missed the clock slew limit.
      - ``clk`` is placed under the gap east of ``u_sec`` and split at the pin into a south and a north net, so no tree net crosses an SRAM. Every partition ``clk`` pin has a ``clkbuf_16`` beside it, the tree builder clusters at most 16 sinks within 50 um, and the clock tree hook splits any leaf wider than 150 um.
-     - Global route of run r9: tree nets on met3 to met5 apart from the pin stacks. Final database (``make top-report``): tree nets 6.0% on met1 and 8.6% on met2, 55 of 104 with more than 30 um there after detailed routing, leaf nets 77.4% on met1 by the router's rule for leaf nets, clock pin slew 87.4 ps at tt (signoff clocks). Flat timing of the clean-checkout build: partition registers +0.132 to +0.214 ns from the top registers' mean at ss, over 0.15 ns for three instances, and +0.017 to +0.057 ns at ff (signoff/pending, flat_clock_arrival)
+     - Global route of run r9: tree nets on met3 to met5 apart from the pin stacks. Final database of run ``r11`` (``make top-report``): tree nets 8.5% on met1 and 10.3% on met2, 50 of 104 with more than 30 um there after detailed routing, leaf nets 78.6% on met1 by the router's rule for leaf nets, clock pin slew 95.9 ps at tt (signoff clocks). Flat timing of run ``r11``: partition registers -0.105 to -0.185 ns from the top registers' mean at ss, over 0.15 ns for three instances, because the ECO stage's root buffers overshoot, and -0.050 to -0.083 ns at ff (signoff/pending, flat_clock_arrival)
      - Open
    * - R18
      - Minor
      - About 4,100 antenna diodes at the top and 1,666 in the partition loaded their nets, and the diode repair during global routing rerouted clock nets off their layers.
      - Antennas are repaired by layer jumpers after global routing and by diodes after detailed routing.
-     - Final build: partition 92 jumpers on 82 nets and 1,609 diodes, top 508 jumpers on 413 nets and 4,199 diodes, with no antenna violation at sign-off (``signoff run``, antenna). The top's diode count did not fall (about 4,100 before), and its diodes load the nets under corr_top:electrical
+     - Partition (clean-checkout build): 92 jumpers on 82 nets and 1,609 diodes. Top, run ``r11``: 485 jumpers on 401 nets and 2,633 diodes in the final database, down from 4,199, with no pin over a slew limit. One antenna violation was left by the ECO stage's last diode round (signoff/pending, corr_top:antenna)
      - Open
    * - R19
      - Minor

@@ -2,8 +2,43 @@ Perlis-CORR integration notes
 =============================
 
 Perlis-CORR is delivered as the partition ``corr_part``, hardened once, and the top ``corr_top``, which places it four times.
-For each level ``make handoff`` writes GDS, LEF, a Liberty view for each corner (ss, tt and ff, each written in a session of its own), the netlist, SPEF for each corner and SDC into build/handoff.
-Sizes and pin positions come from the views and the scripts that produce them, and the figures below are the planned ones.
+You integrate ``corr_top`` into the chip as one block, and you need ``corr_part`` only to time or check the top flat.
+The figures below come from the build named with each of them, and every figure of the top comes from run ``r11`` (judged at commit 4db3057, runs/top_route.rst) unless it says otherwise.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of both levels into build/handoff from the final databases after the ECO stages.
+The text views are committed under views/, and views/MANIFEST.rst lists the size and checksum of each large view with the commit that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files of each level
+     - Committed
+   * - Layout
+     - ``LEVEL.gds``
+     - no, listed in the manifest
+   * - Abstract
+     - ``LEVEL.lef``, with the antenna areas of every signal pin
+     - yes
+   * - Timing model
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, each written in a session that loads one corner only
+     - yes
+   * - Netlist
+     - ``LEVEL.v``, without physical-only cells
+     - no, listed in the manifest
+   * - Parasitics
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - no, listed in the manifest
+   * - Constraints
+     - ``LEVEL_func_CORNER.sdc`` and ``LEVEL_shift_CORNER.sdc`` for ss, tt and ff
+     - yes
+
+Each constraint file stands alone and needs no file of the sign-off tool.
+The partition's files give the budget reference as a number for each corner, and the top's files name the clock pin of the register whose arrival is the top's mean.
+Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them.
 
 Placing the partition
 ---------------------
@@ -40,31 +75,116 @@ The feedthrough pins are on met3, in a band along the north part of the west and
      - ``snap_out_data[i]``
      - 976.82 - 1.36 i (804.10 for bit 127)
 
-The pins are 1.36 um apart (two met3 tracks), in a partition 1,020 um tall, and these heights are read from the LEF of run ``base`` at commit 7b90902.
+The pins are 1.36 um apart (two met3 tracks), in a partition 1,019.36 um wide and 1,020.00 um tall, and these heights are read from the committed hand-off LEF of the partition.
 The pin placement script sets them, so a new partition outline moves them, and the LEF in the hand-off views is the reference.
+All other partition pins, 189 of them, are on met2 on the south edge, and the supply pins are the met4 straps.
+
+Top pins
+--------
+
+The top is 4,232.92 um wide and 1,648.32 um tall.
+Its pins lie on the die edges as below, read from its hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - West
+     - met3
+     - ``snap_in_valid``, ``snap_in_addr[15:0]``, ``snap_in_data[127:0]``
+     - y 1,421.5 to 1,617.4, the heights of the partition pins plus the top's core offset
+   * - East
+     - met3
+     - ``snap_out_valid``, ``snap_out_addr[15:0]``, ``snap_out_data[127:0]``
+     - the same heights as the west edge
+   * - South
+     - met2
+     - ``cfg_valid``, ``cfg_first``, ``cfg_data[31:0]``, ``cfg_ready``, ``sample_i[1:0]``, ``sample_q[1:0]``, ``rst_n``, ``meas_valid``, ``meas_first``, ``meas_data[31:0]``, ``meas_ready``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - x 1,956.6 to 2,274.0, in that order from west to east
+   * - South
+     - met2
+     - ``clk``
+     - x 2,375.2, under the gap between ``u_sec`` and ``u_gps_b``
+   * - West and east
+     - met5
+     - ``VDD``, ``VSS``
+     - both ends of every met5 strap
 
 Power
 -----
 
 The partition's power pins are its met4 straps.
-Join them from the top's met5 straps, which cross the whole die and are fed at both ends.
-The partition is allowed 1.0% static IR drop and the top 2.0%, so the drop at any partition cell stays within 3% of the supply.
+The top joins them from its own met5 straps, which run east to west across the whole die, and the SRAMs from their met4 rings.
+Feed the top at both ends of every met5 strap, from the chip's core ring at the west and east edges.
+
+The 3% static IR drop limit is split into 1.0% inside a partition and 2.0% at the top, because the drops add.
+Sign-off measured 0.0105% in the partition (clean-checkout build, commit 2d35e2a) and 0.0387% at the top (run ``r11``), with 5 mW for each SRAM.
 
 Clock
 -----
 
-Feed each partition's ``clk`` pin early by that partition's insertion delay, taken from its Liberty view at each corner.
-The partition registers must then lie within 0.15 ns of the mean clock arrival at the top's registers, at ss and at ff.
-Every partition port budget counts from that mean.
+The clock ``clk`` (clock ``core``, 12.218 ns) enters the top on met2 at the south edge, under the gap between ``u_sec`` and ``u_gps_b``.
+At the pin it is split into a net for the registers south of the SRAM row and a net that runs up the gap to the north channel, so no clock wire crosses an SRAM.
+Each partition ``clk`` pin has a ``clkbuf_16`` beside it, and the top's ECO stage puts a ``clkbuf_16`` ahead of each register tree of the top.
+Tree nets are routed on met3 to met5 and leaf nets on the signal layers.
 
-The Liberty view gives the insertion delay as the clock tree paths of the ``clk`` pin (2.03 to 2.72 ns at ss, 0.81 to 1.07 ns at ff), for a sharp edge at the pin.
-The pin's capacitance is 0.169 pF, and the delay inside grows with a slower edge, so check the arrival at the partition registers in flat timing (``make flat-timing``) and not only against the view.
-The top's tree builder balances the partitions by these paths. The flat timing of the first routed tops then found the partition registers 0.16 ns early at ff in one run and 0.31 ns late at ss in the next, and that of the clean-checkout build 0.13 to 0.21 ns late at ss, so the top's ECO stage trims the tree with a buffer ahead of its register trees.
+Feed each partition's ``clk`` pin early by that partition's insertion delay.
+Its Liberty view gives the delay as the clock tree paths of the ``clk`` pin, for a sharp edge at the pin.
 
-The top's ``clk`` pin stands under the gap between ``u_sec`` and ``u_gps_b``, on met2 at the south edge.
-The clock is split at the pin into a net for the registers south of the SRAM row and a net that runs up the gap to the north channel, so no clock wire has to cross an SRAM.
-Each partition ``clk`` pin has a ``clkbuf_16`` beside it.
-Tree nets are routed on met3 to met5, and leaf nets on the signal layers.
+.. list-table:: Partition clock, from its hand-off Liberty views
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, min / max (ns)
+     - ``clk`` pin capacitance (pF)
+   * - ss
+     - 2.295 / 2.817
+     - 0.188
+   * - tt
+     - 1.274 / 1.568
+     - 0.177
+   * - ff
+     - 0.854 / 1.043
+     - 0.162
+
+The delay inside grows with a slower edge at the pin, so check the arrival at the partition registers in flat timing (``make flat-timing``) and not only against the view.
+The partition registers must lie within 0.15 ns of the mean clock arrival at the top's registers, at ss and at ff, and every port budget counts from that mean.
+Flat timing of run ``r11`` put them -0.105 (``u_part0``), -0.177, -0.183 and -0.185 ns (``u_part3``) from the top registers' mean at ss and -0.050 to -0.083 ns at ff, so three instances miss the 0.15 ns at ss. The ECO stage's buffers ahead of the top's register trees delay the top registers by about 0.32 ns at ss, twice what the partitions need, and this trim is open.
+The top's tree was built on the partition's abstract after its clock tree, whose insertion delay is shorter (2.101 / 2.761 ns at ss), and the buffers that the ECO stage puts ahead of the top's register trees make up the difference.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and it reaches only the top's two-stage synchronizer.
+The synchronizer drives one distribution register for each partition and one for the top logic, so every partition and the top leave reset on the same edge, and inside both levels the reset is synchronous.
+Hold ``rst_n`` low across at least two rising edges of ``clk`` (Perlis-CORR specification, Reset).
+The top bounds the path from ``rst_n`` to the synchronizer to 5 ns, and it has no input budget.
+The snapshot feedthrough has no reset and passes beats while the correlator is in reset.
+
+Scan
+----
+
+Scan uses muxed flops and shifts at 20 MHz (clock ``core`` at 50 ns) with ``scan_en`` high.
+The 20 chains run from ``scan_in[i]`` to ``scan_out[i]``.
+No chain crosses a partition boundary, and the 8 flops of the reset synchronizer and distribution are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Flops in each chain
+   * - 4p to 4p + 3
+     - ``u_partp``, p = 0 to 3
+     - 2,143, 2,143, 2,143 and 2,140
+   * - 16 to 19
+     - the top logic
+     - 780
+
+``make scan-sim`` shifts 2,399 random bits through every chain of the final netlists of both levels and compares them at the outputs (37,396 flops, run ``r11``, passed).
 
 Constraints and rebudget
 ------------------------
@@ -80,11 +200,56 @@ The scan ports now take 20.0 ns in the shift mode, because the top's scan pins a
 The measurement and table request outputs hold for 0.3 ns (a minimum output delay of -0.3 ns), because the top's capture registers of these ports were clocked up to 0.25 ns after the partition's mean at ff.
 In the functional mode, where the scan pins carry no data, the top takes 4.0 ns at its scan pins so that every partition pin stays inside the partition's 7.0 ns.
 
+Top port budgets
+----------------
+
+The top's own ports count from the mean clock arrival at the top's registers, as the partition's do.
+The chip side of each path must fit the budgets below, and every minimum is 0.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - func (ns)
+     - shift (ns)
+   * - ``snap_in_*``
+     - in
+     - 4.9
+     - 4.9
+   * - ``snap_out_*``
+     - out
+     - 4.9
+     - 4.9
+   * - ``sample_i``, ``sample_q``
+     - in
+     - 6.7
+     - 6.7
+   * - ``cfg_valid``, ``cfg_first``, ``cfg_data``, ``meas_ready``
+     - in
+     - 5.5
+     - 5.5
+   * - ``cfg_ready``, ``meas_valid``, ``meas_first``, ``meas_data``
+     - out
+     - 5.5
+     - 5.5
+   * - ``scan_in``
+     - in
+     - 4.0
+     - 12.5
+   * - ``scan_out``
+     - out
+     - 4.0
+     - 12.5
+
+The feedthrough ports have no register in the top: ``snap_in_*`` goes straight to ``u_part0`` and ``u_part3`` drives ``snap_out_*``.
+``rst_n`` has no budget, as above.
+
 Budget sheet
 ------------
 
 Every budget counts from the mean clock arrival at the registers of its own level, in both modes and at every corner.
-The margins are the smallest of the four instances over both modes at ss and ff, from flat timing of the clean-checkout build (commit 2d35e2a, runs/rebudget.rst).
+The margins are the smallest of the four instances over both modes at ss and ff, from flat timing of run ``r11`` (commit 4db3057, runs/top_route.rst).
 A setup margin is the budget less the delay outside the partition, and a hold margin is that delay less the minimum.
 
 .. list-table::
@@ -98,78 +263,78 @@ A setup margin is the budget less the delay outside the partition, and a hold ma
    * - feedthrough in
      - -0.2 / 6.2
      - -0.2 / 6.2
-     - +0.470, ``u_part0``
-     - +0.211, ``u_part0``
+     - +0.522, ``u_part0``
+     - +0.180, ``u_part0``
    * - feedthrough out
      - -0.2 / 6.2
      - -0.2 / 6.2
-     - +0.915, ``u_part3``
-     - +0.424, ``u_part3``
+     - +1.003, ``u_part3``
+     - +0.386, ``u_part3``
    * - samples
      - -0.2 / 7.0
      - -0.2 / 7.0
-     - +5.536, ``u_part0``
-     - +0.215, ``u_part2``
+     - +5.222, ``u_part0``
+     - +0.342, ``u_part3``
    * - configuration
      - -0.2 / 7.0
      - -0.2 / 7.0
-     - +4.560, ``u_part0``
-     - +0.226, ``u_part2``
+     - +3.979, ``u_part0``
+     - +0.342, ``u_part3``
    * - measurements
      - -0.3 / 7.0
      - -0.3 / 7.0
-     - +3.781, ``u_part3``
-     - +0.278, ``u_part3``
+     - +4.058, ``u_part3``
+     - +0.234, ``u_part1``
    * - measurement credit
      - -0.2 / 7.0
      - -0.2 / 7.0
-     - +5.703, ``u_part0``
-     - +0.240, ``u_part2``
+     - +5.431, ``u_part0``
+     - +0.347, ``u_part2``
    * - gps request
      - -0.3 / 7.0
      - -0.3 / 7.0
-     - +4.944, ``u_part0``
-     - +0.326, ``u_part3``
+     - +4.814, ``u_part0``
+     - +0.234, ``u_part1``
    * - gps read data
      - -0.2 / 7.0
      - -0.2 / 7.0
-     - +3.847, ``u_part3``
-     - +0.253, ``u_part1``
+     - +3.041, ``u_part3``
+     - +0.352, ``u_part2``
    * - bds request
      - -0.3 / 7.0
      - -0.3 / 7.0
-     - +4.968, ``u_part1``
-     - +0.285, ``u_part3``
+     - +4.934, ``u_part1``
+     - +0.248, ``u_part0``
    * - bds read data
      - -0.2 / 7.0
      - -0.2 / 7.0
-     - +4.565, ``u_part0``
-     - +0.319, ``u_part0``
+     - +3.719, ``u_part3``
+     - +0.356, ``u_part3``
    * - sec request
      - -0.3 / 7.0
      - -0.3 / 7.0
-     - +4.184, ``u_part3``
-     - +0.332, ``u_part2``
+     - +4.436, ``u_part3``
+     - +0.172, ``u_part1``
    * - sec read data
      - -0.2 / 7.0
      - -0.2 / 7.0
-     - +3.821, ``u_part0``
-     - +0.292, ``u_part1``
+     - +3.090, ``u_part0``
+     - +0.383, ``u_part0``
    * - reset
      - -0.2 / 7.0
      - -0.2 / 7.0
-     - +5.661, ``u_part0``
-     - +0.272, ``u_part1``
+     - +5.316, ``u_part0``
+     - +0.342, ``u_part3``
    * - scan in
      - -0.2 / 7.0
      - -0.2 / 20.0
-     - +0.761, ``u_part0``
-     - +0.335, ``u_part1``
+     - +0.687, ``u_part3``
+     - +0.355, ``u_part1``
    * - scan out
      - -0.2 / 7.0
      - -0.2 / 20.0
-     - +0.667, ``u_part0``
-     - +0.390, ``u_part0``
+     - +0.716, ``u_part3``
+     - +0.386, ``u_part1``
 
 Instance contexts
 -----------------
@@ -189,34 +354,52 @@ The margins are setup / hold, as in the budget sheet.
      - Secondary table: SRAM port, distance (um), margin (ns)
    * - ``u_part0``
      - top port ``snap_in_*`` (west edge)
-     - +0.470 / +0.211
-     - ``u_gps_a`` port 0, 1335, +4.573 / +0.311
-     - ``u_bds_a`` port 0, 675, +4.565 / +0.319
-     - ``u_sec`` port 0, 1701, +3.821 / +0.342
+     - +0.522 / +0.180
+     - ``u_gps_a`` port 0, 1335, +3.509 / +0.387
+     - ``u_bds_a`` port 0, 675, +4.435 / +0.400
+     - ``u_sec`` port 0, 1701, +3.090 / +0.383
    * - ``u_part1``
      - ``u_part0`` across the channel
-     - +2.567 / +0.578
-     - ``u_gps_a`` port 1, 378, +5.059 / +0.253
-     - ``u_bds_a`` port 1, 1302, +4.583 / +0.333
-     - ``u_sec`` port 0, 657, +4.302 / +0.292
+     - +2.524 / +0.596
+     - ``u_gps_a`` port 1, 378, +4.672 / +0.384
+     - ``u_bds_a`` port 1, 1302, +4.149 / +0.462
+     - ``u_sec`` port 0, 657, +4.252 / +0.408
    * - ``u_part2``
      - ``u_part1`` across the channel
-     - +2.658 / +0.535
-     - ``u_gps_b`` port 1, 488, +4.910 / +0.321
-     - ``u_bds_b`` port 1, 1051, +4.834 / +0.351
-     - ``u_sec`` port 1, 1031, +4.506 / +0.343
+     - +2.593 / +0.566
+     - ``u_gps_b`` port 1, 488, +4.572 / +0.352
+     - ``u_bds_b`` port 1, 1051, +4.145 / +0.370
+     - ``u_sec`` port 1, 1031, +4.045 / +0.404
    * - ``u_part3``
      - ``u_part2`` across the channel
-     - +2.612 / +0.553
-     - ``u_gps_b`` port 0, 1226, +3.847 / +0.384
-     - ``u_bds_b`` port 0, 662, +4.826 / +0.328
-     - ``u_sec`` port 1, 2076, +3.961 / +0.383
+     - +2.598 / +0.566
+     - ``u_gps_b`` port 0, 1226, +3.041 / +0.371
+     - ``u_bds_b`` port 0, 662, +3.719 / +0.356
+     - ``u_sec`` port 1, 2076, +3.293 / +0.412
 
-The feedthrough inputs of ``u_part0``, driven from the top's west port, bind the feedthrough budget (+0.470 ns setup, +0.211 ns hold), while the instances driven by a neighbour keep more than 2.5 ns.
-The smallest table read setup margins are the secondary read of ``u_part0`` (+3.821 ns, 1,701 um from ``u_sec``) and the GPS read of ``u_part3`` (+3.847 ns), so the 7.0 ns budget of the south ports fits all four table contexts, and the hold margins of every table read lie between +0.25 and +0.39 ns.
+The feedthrough inputs of ``u_part0``, driven from the top's west port, bind the feedthrough budget (+0.522 ns setup, +0.180 ns hold), while the instances driven by a neighbour keep more than 2.5 ns.
+The smallest table read setup margins are the GPS read of ``u_part3`` (+3.041 ns) and the secondary read of ``u_part0`` (+3.090 ns, 1,701 um from ``u_sec``), so the 7.0 ns budget of the south ports fits all four table contexts, and the hold margins of every table read lie between +0.35 and +0.47 ns.
+
+SRAM views
+----------
+
+The PDK gives the SRAMs a typical view only, so every SRAM path at ss and ff is an estimate.
+The top's SDC derates the SRAM cells by at least 10% on both sides, and at ss by 2.0 late on top of that, because the Liberty tables of the PDK's own flops and buffers are 1.64 to 1.95 times slower at ss than at tt.
+At ff the early derate is 0.6, because the same cells are 0.64 to 0.73 times as fast there.
 
 The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition.
 The top's flow and its sign-off read the PDK's own SRAM views unchanged.
 Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by a second ``clkinv_16`` and a ``buf_8`` beside that, so the chain keeps the polarity and gives the pin a sharp edge whatever edge arrives at the ``buf_8``.
 The three cells are placed at the floorplan and fixed, and the two ``clkinv_16`` cells and the three short nets are marked dont_touch, so no later repair changes them.
 The PDK LEF gives the SRAM inputs no antenna gate area, so the antenna checks do not see these pins as gates, and the nets to them are a few microns long.
+Run ``r11`` measured at most 0.0397 ns at ss, 0.0261 ns at tt and 0.0200 ns at ff, and setup and hold slacks of at least +4.703 ns and +0.239 ns at these pins (``make top-report``).
+
+Open items
+----------
+
+These items of the sign-off and of the project's own checks were open at run ``r11``, each with its figure in signoff/pending:
+
+- The top failed sign-off on one antenna violation (``u_cfg_router/net4793``, 4.7% over its met3 ratio), which the ECO stage left after its fifth diode round.
+- Flat timing put three partitions 0.177 to 0.185 ns before the top registers' mean at ss, against 0.15 ns. Every port budget of all four instances was met.
+- Detailed routing moves some of the top's clock tree nets onto met1 and met2 (8.5% and 10.3% of the tree wiring).
+- The top's views were not yet committed, and no ``make signoff`` from an empty build folder was run on these scripts, so the design is not signed off.

@@ -329,3 +329,13 @@ Records of the runs that decided something are linked in the last column. The pa
      - 26 to 31 (met5 shorts at probe cells)
      - 
      - :doc:`top_route`
+   * - ``corr_top`` ``r11``, dont-use list at placement repair, ``make signoff``
+     - efaa041 (stages), 4db3057 (judged)
+     - sign-off, SIGNOFF FAIL (antenna, 1 net)
+     - +1.501
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 207,792
+     - :doc:`top_route`

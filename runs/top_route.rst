@@ -449,3 +449,79 @@ The run was stopped in detailed routing.
 
 The placement repair hook now sets the platform's dont-use list first, and the floorplan rules fail on any cell of that list in either level (on this run's placement: 23 cells).
 A test session of the global router showed that the layer of the jumpers was not the cause: with jumpers held to met4, the global route still had met5 guides at the same pins.
+
+Run r11: the top rebuilt from placement
+---------------------------------------
+
+Run ``r11`` is ``make signoff`` at commit efaa041 and later, in the checkout and build folder of the clean-checkout build.
+Stamps were written for the stages whose inputs had not changed since they were built (the partition's stages at fc44780, its ECO stage and abstracts, and the top's synthesis and floorplan of run ``r10``), so that only the top from placement on was built again.
+
+Placement repair found 259 long wires and inserted 294 buffers, now all ``buf_2`` to ``buf_16`` and no probe cell.
+The clock split at the pin gave 729 loads to the south net and 2,403 to the north net, and the clock tree hook added 277 leaf copies for wide leaves and 19 for crowded branches.
+Global routing ended without overflow after 6 extra rounds, and jumpers repaired 336 of the 571 antenna violations (485 jumpers on 401 nets).
+Detailed routing reached 0 violations in its first pass (29 minutes), and the five diode rounds after it inserted 1,418, 631, 264, 152 and 71 diodes, each followed by a detailed route that ended at 0 violations.
+The route stage took 2 h 23 min on 7 threads, the first part beside runs of the other checkout.
+
+Timed on the routed database with the flow's own extraction at ss (a session of its own, not sign-off), no pin was over its slew or capacitance limit, setup was +1.741 ns and hold +0.372 ns.
+The SRAM address and mask pins reached at most 0.0394 ns against 0.04 ns.
+The last ``clkinv_16`` of each chain gives 0.029 ns at its own output, from a 0.06 ns input, and the wire up to the macro pin adds the rest, so the margin rests on the wire into the pin.
+
+The ECO stage ran its two passes on the routed database.
+The first buffered ``scan_out[18]``, put a ``clkbuf_16`` ahead of each register tree (``clkroot_eco6391`` before ``clkbuf_regs_0_core`` and ``clkroot_eco6392`` before ``clk_south6140``), split four leaves that the SRAM clock pins had widened over 150 um (13 buffers) and one crowded branch, and repaired 4 slew misses and 5 hold endpoints.
+The second moved three registers off a branch net and repaired 4 hold endpoints.
+Each pass ended its antenna rounds at the flow's count of five, and the second left one violation.
+
+``signoff run signoff/corr_top.toml --record`` in ``make signoff``:
+
+.. code-block:: text
+
+   FAIL  grid         7 of 8 items passed, 87 s
+           fail pending/*: nothing fails under the pending row corr_top:grid: remove the row
+   FAIL  antenna      0 of 1 items passed, 88 s
+           fail nets: 1 nets break an antenna rule: u_cfg_router/net4793 on met3 at u_cfg_router/part_cfg_data[102]$_DFFE_PP_/D (ratio 4914.82, at most 4695.20)
+   FAIL  electrical   19 of 20 items passed, 128 s
+           fail pending/*: nothing fails under the pending row corr_top:electrical: remove the row
+   FAIL  ir           2 of 3 items passed, 382 s
+           fail pending/*: nothing fails under the pending row corr_top:ir: remove the row
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 892 s
+   figures: ... power_mw=364.12 setup_slack_ns=1.5007 hold_slack_ns=0.058785 ... ir_drop_pct=0.0387 clock_slew_ps=95.9 port_skew_ns=0.480
+   SIGNOFF FAIL corr_top (not signed off): 26 passed; failed: grid, antenna, ir, electrical
+
+The supplies, the IR drop (0.0387%) and every slew and capacitance limit now pass, and those three checks fail only on their stale pending rows, which are removed.
+The antenna failure is real: the ECO stage's fifth diode round rerouted ``u_cfg_router/net4793`` and left it 4.7% over its met3 ratio, and OpenROAD's own check reports the same net.
+The ECO stage now runs up to ten rounds and stops on any violation left, which has not yet been in a built database.
+The partition, judged in the same ``make signoff``, gave SIGNOFF PASS with 29 checks (setup +0.179 ns, hold +0.075 ns).
+The floorplan rules (21 passed, no dont-use cell in either level), the scan shift simulation of both final netlists (20 chains, 37,396 flops), and the reset and latency simulations passed.
+
+``make top-report`` on the ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean-checkout build
+     - Run ``r11``
+   * - SRAM address and mask pins at ss, worst
+     - 0.066 ns, 109 over 0.04 ns
+     - 0.0397 ns, none over
+   * - the same at tt and ff
+     - 0.0402 ns (1 over) and 0.0303 ns
+     - 0.0261 ns and 0.0200 ns
+   * - Longest signal net
+     - 3,764 um (``u_meas_merge/net4211``)
+     - 1,763 um (``net70``, 33 loads, from a ``buf_16``)
+   * - Antenna diodes
+     - 4,199
+     - 2,633
+   * - Tree nets on met1 and met2
+     - 6.0% and 8.6%, 55 of 104 nets over 30 um
+     - 8.5% and 10.3%, 50 of 104 nets over 30 um
+   * - Top setup at ss, hold at ff (sign-off)
+     - +0.132 ns, +0.065 ns
+     - +1.501 ns, +0.059 ns
+
+Flat timing of this build (``make flat-timing`` on the exports of both sign-off runs) met every port budget of all four instances in both modes at ss and ff, with the smallest margins +0.522 ns setup (feedthrough in of ``u_part0``) and +0.172 ns hold (secondary request of ``u_part1``).
+It failed the clock arrival target at ss: the partition registers lie -0.105, -0.177, -0.183 and -0.185 ns from the top registers' mean (``u_part0`` to ``u_part3``), against 0.15 ns, and -0.050 to -0.083 ns at ff.
+The ECO stage's root buffers delay the top's registers by about 0.32 ns at ss, where the partitions needed about 0.16, so the trim overshoots.
