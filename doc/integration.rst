@@ -37,7 +37,9 @@ The text views are committed under views/, and views/MANIFEST.rst lists the size
      - yes
 
 Each constraint file stands alone and needs no file of the sign-off tool.
-The partition's files give the budget reference as a number for each corner, and the top's files name the clock pin of the register whose arrival is the top's mean.
+The partition's files give the budget reference as a number for each corner, and the top's files give it as the clock pin of one top register (``-reference_pin``), the one that the sign-off procedure picked for the mean arrival.
+The partition's text views are committed, from the clean-checkout build.
+The top's are not yet, because its final database has not passed sign-off.
 Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them.
 
 Placing the partition
@@ -152,8 +154,9 @@ Its Liberty view gives the delay as the clock tree paths of the ``clk`` pin, for
 
 The delay inside grows with a slower edge at the pin, so check the arrival at the partition registers in flat timing (``make flat-timing``) and not only against the view.
 The partition registers must lie within 0.15 ns of the mean clock arrival at the top's registers, at ss and at ff, and every port budget counts from that mean.
-Flat timing of run ``r11`` put them -0.105 (``u_part0``), -0.177, -0.183 and -0.185 ns (``u_part3``) from the top registers' mean at ss and -0.050 to -0.083 ns at ff, so three instances miss the 0.15 ns at ss. The ECO stage's buffers ahead of the top's register trees delay the top registers by about 0.32 ns at ss, twice what the partitions need, and this trim is open.
-The top's tree was built on the partition's abstract after its clock tree, whose insertion delay is shorter (2.101 / 2.761 ns at ss), and the buffers that the ECO stage puts ahead of the top's register trees make up the difference.
+The top's tree was built on the partition's abstract after its clock tree, whose insertion delay is shorter (2.101 / 2.761 ns at ss), so the ECO stage puts a buffer ahead of each of the top's register trees to make up the difference.
+Flat timing of run ``r11`` put the partition registers -0.105 (``u_part0``), -0.177, -0.183 and -0.185 ns (``u_part3``) from the top registers' mean at ss and -0.050 to -0.083 ns at ff.
+The buffers delay the top registers by about 0.32 ns at ss, twice what the partitions need, so three instances miss the 0.15 ns at ss, and this trim is open.
 
 Reset
 -----
