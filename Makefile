@@ -200,6 +200,20 @@ $(PART_FINAL_ABSTRACT)/corr_part_fast.lib: $(PART_ECO_RESULTS)/6_final.gds $(PAR
 	$(MAKE) PART_VARIANT=eco PART_ABSTRACT_DIR=$(PART_FINAL_ABSTRACT) PART_ABSTRACT_STAGE=6_final \
 		PART_ABSTRACT_SPEF=$(PART_ECO_RESULTS)/6_final.spef part-abstract-views
 
+# Register arrival of the final partition behind its clock pin, for each pin
+# slew, from which the top's ECO stage trims its register trees
+$(eval $(call stamp_rule,$(PART_WORK)/stamps/clock_offset.sum,$(call stamp_files,$(ROOT)/flow/scripts/part_clock_offset.tcl),))
+
+$(PART_FINAL_ABSTRACT)/clock_offset_fast.txt: $(PART_ECO_RESULTS)/6_final.gds $(PART_WORK)/stamps/clock_offset.sum
+	@mkdir -p $(PART_LOGS) $(PART_FINAL_ABSTRACT)
+	for corner in slow fast; do \
+		OFFSET_CORNER=$$corner OFFSET_ODB=$(PART_ECO_RESULTS)/6_final.odb \
+		OFFSET_FILE=$(PART_FINAL_ABSTRACT)/clock_offset_$$corner.txt PDK_ROOT=$(PDK_ROOT) \
+		openroad -no_splash -exit -threads 4 $(ROOT)/flow/scripts/part_clock_offset.tcl \
+			> $(PART_LOGS)/part_clock_offset_$$corner.log 2>&1 || { tail -n 20 $(PART_LOGS)/part_clock_offset_$$corner.log; exit 1; }; \
+		grep '^part_clock_offset' $(PART_LOGS)/part_clock_offset_$$corner.log; \
+	done
+
 $(PART_CTS_ABSTRACT)/corr_part_fast.lib: $(PART_RESULTS)/4_cts.odb $(PART_WORK)/stamps/abstract.sum
 	$(MAKE) PART_ABSTRACT_DIR=$(PART_CTS_ABSTRACT) part-abstract-views
 

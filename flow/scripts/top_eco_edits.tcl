@@ -20,33 +20,45 @@ foreach net [$block getNets] {
 }
 puts "top_eco: $renamed nets renamed apart from their instances"
 
-# Delay the register trees by one buffer at their roots
-# Flat timing of run r2 found the partition registers 0.31 ns after the mean
-# of the top's registers at ss, and that of the clean-checkout build 0.13 to
-# 0.21 ns after it at ss and 0.02 to 0.06 ns at ff. A clkbuf_16 ahead of the
-# root of each register tree (the builder's register net of the north tree and
-# the south net's buffer) moves the top's registers, and the SRAMs on their
-# leaves, about 0.25 ns later at ss and 0.07 ns at ff, and leaves the
-# partitions, which hang on the north tree's macro net, where they are.
-if {$::env(TOP_ECO_ROOT_BUFFER)} {
-    set roots {}
-    foreach net [$block getNets] {
-        if {[regexp {^clk(_[^/]*)?_regs$} [$net getName]]} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { lappend roots [$iterm getInst] }
-            }
-        }
+# Trim the register trees to the partitions' final clock trees
+# The top's tree is balanced on the partition's abstract after its clock tree,
+# whose registers are clocked about 0.19 ns earlier at ss than those of the
+# routed partition. A fixed clkbuf_16 at the roots overshot in run r11 (the
+# partition registers 0.105 to 0.185 ns early at ss). The trim sessions time
+# each choice of cell at ss and at ff from this database's extraction, and the
+# choice whose worst partition lies nearest the top registers' mean is taken.
+source [file join [file dirname [info script]] top_tree_roots.tcl]
+set trims {}
+foreach corner {slow fast} {
+    set stream [open $::env(ECO_CLOCK_TRIM_DIR)/clock_trim_$corner.txt]
+    foreach line [split [read $stream] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        set cell [lindex $line 0]
+        set result [lrange $line 1 end]
+        if {[llength $result] != 8} { error "top_eco: unparsed trim line: $line" }
+        dict lappend trims $cell {*}[dict values $result]
     }
-    foreach inst [$block getInsts] {
-        if {[string match clk_south* [$inst getName]]} { lappend roots $inst }
+    close $stream
+}
+set best ""
+dict for {cell values} $trims {
+    if {[llength $values] != 8} { error "top_eco: trim $cell lacks a corner" }
+    set worst [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]]
+    puts [format "top_eco: trim %-16s worst partition offset %.3f ns (%s)" $cell $worst $values]
+    if {$best eq "" || $worst < $best_worst} {
+        set best $cell
+        set best_worst $worst
     }
-    if {[llength $roots] == 0} {
-        error "top_eco: no register tree root found"
-    }
-    foreach root_driver $roots {
-        set root_input [$root_driver findITerm A]
-        lassign [$root_input getAvgXY] found x y
-        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list [$root_driver getName]/A] \
+}
+if {$best_worst > 0.15} {
+    puts [format "top_eco: no trim brings every partition within 0.15 ns, flat timing will fail (best %s, %.3f ns)" \
+        $best $best_worst]
+}
+puts [format "top_eco: trim %s, worst partition offset %.3f ns" $best $best_worst]
+if {$best ne "none"} {
+    foreach root_driver [register_tree_roots] {
+        lassign [[$root_driver findITerm A] getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__$best -load_pins [list [$root_driver getName]/A] \
             -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clkroot_eco -net_name clkroot_eco_net]
         [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
         puts "top_eco: clock buffer [get_full_name $buffer] ahead of [$root_driver getName]"
