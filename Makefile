@@ -15,7 +15,10 @@ PART_VARIANT ?= base
 PART_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/$(PART_VARIANT)
 PART_LOGS := $(PART_WORK)/logs/sky130hd/corr_part/$(PART_VARIANT)
 PART_ARGS ?=
-ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's goals run one at a time, also under make signoff's -j2, since
+# its final report and GDS steps ran side by side there and the GDS step
+# found no DEF (partition ECO stage of run r12)
+ORFS_PART = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) $(PART_ARGS)
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-cts part-route part-final part-abstract part-all

@@ -3,7 +3,7 @@
 ECO_SOURCE := $(PART_WORK)/results/sky130hd/corr_part/base
 ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
 ECO_SPEF_DIR := $(PART_WORK)/objects/sky130hd/corr_part/eco/parasitics
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=eco
 ECO_RUN = ECO_SOURCE_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	ECO_SDC_FILE=$(ROOT)/constraints/corr_part_func.sdc ECO_TYPICAL_LIBS= ECO_EDITS= \

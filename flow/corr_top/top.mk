@@ -12,7 +12,7 @@ TOP_RESULTS = $(TOP_WORK)/results/sky130hd/corr_top/base
 
 # Pass the inputs that a caller may override on to the flow
 TOP_INPUTS = TOP_VERILOG_FILES TOP_SDC_FILE TOP_PART_LEF TOP_PART_SLOW_LIB TOP_PART_FAST_LIB TOP_PART_GDS
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
 	$(foreach v,$(TOP_INPUTS),$(v)="$(strip $($(v)))")
 
