@@ -119,13 +119,13 @@ The last two columns name that test or run and its result at commit da217df or l
      - Serious
      - The top's clock tree crossed the SRAM row, where the global router has no capacity, and the router's overflow rounds moved tree nets onto met1 and met2 (2.4 mm to the ``clk`` pin of ``u_part0`` in run r3). A leaf of eight registers spread over 640 um of the south channel and missed the clock slew limit.
      - ``clk`` is placed under the gap east of ``u_sec`` and split at the pin into a south and a north net, so no tree net crosses an SRAM. Every partition ``clk`` pin has a ``clkbuf_16`` beside it, the tree builder clusters at most 16 sinks within 50 um, and the clock tree hook splits any leaf wider than 150 um.
-     - Global route of run r9: tree nets on met3 to met5 apart from the pin stacks. Final database of run ``r11`` (``make top-report``): tree nets 8.5% on met1 and 10.3% on met2, 50 of 104 with more than 30 um there after detailed routing, leaf nets 78.6% on met1 by the router's rule for leaf nets, clock pin slew 95.9 ps at tt (signoff clocks). Flat timing of run ``r11``: partition registers -0.105 to -0.185 ns from the top registers' mean at ss, over 0.15 ns for three instances, because the ECO stage's root buffers overshoot, and -0.050 to -0.083 ns at ff (signoff/pending, flat_clock_arrival)
+     - Global route of run r9: tree nets on met3 to met5 apart from the pin stacks. Final database of run ``r11`` (``make top-report``): tree nets 8.5% on met1 and 10.3% on met2, 50 of 104 with more than 30 um there after detailed routing, leaf nets 78.6% on met1 by the router's rule for leaf nets, clock pin slew 95.9 ps at tt (signoff clocks). Flat timing of run ``r11``: partition registers -0.105 to -0.185 ns from the top registers' mean at ss, over 0.15 ns for three instances, because the ECO stage's fixed root buffers overshoot, and -0.050 to -0.083 ns at ff. The ECO stage now times each cell choice for the roots at ss and ff, with the final partition's register arrival behind its pin, and takes the best. On run ``r12``'s routed top it chose no cell (predicted +0.016 to +0.113 ns at ss), not yet judged by flat timing (signoff/pending, flat_clock_arrival)
      - Open
    * - R18
      - Minor
      - About 4,100 antenna diodes at the top and 1,666 in the partition loaded their nets, and the diode repair during global routing rerouted clock nets off their layers.
      - Antennas are repaired by layer jumpers after global routing and by diodes after detailed routing.
-     - Partition (clean-checkout build): 92 jumpers on 82 nets and 1,609 diodes. Top, run ``r11``: 485 jumpers on 401 nets and 2,633 diodes in the final database, down from 4,199, with no pin over a slew limit. One antenna violation was left by the ECO stage's last diode round (signoff/pending, corr_top:antenna)
+     - Partition (clean-checkout build): 92 jumpers on 82 nets and 1,609 diodes. Top, run ``r11``: 485 jumpers on 401 nets and 2,633 diodes in the final database, down from 4,199, with no pin over a slew limit. One antenna violation was left by the ECO stage's last diode round. In run ``r12`` the ECO stage stayed at three violations from its third round on, so it now adds diodes until a net is 20% inside its ratio, not yet in a built database (signoff/pending, corr_top:antenna)
      - Open
    * - R19
      - Minor
@@ -144,4 +144,10 @@ The last two columns name that test or run and its result at commit da217df or l
      - Stages were rebuilt only when their database was missing, and the ECO stages by the dates of their scripts. A changed hook left a stale database in a kept build folder, and a new checkout over a kept build folder redid the partition's ECO stage because every checked-out file was newer.
      - Each stage of both levels, the partition's two abstracts and both ECO stages keep a stamp with the checksums of their scripts and settings (scripts/stamps.mk), and are rebuilt when the stamp changes or the stage before them was rebuilt.
      - A stand-in flow that only writes each stage's database: no stage on a second run or after every script was touched, the top from placement after an edit of its placement hook, the partition from floorplan and the top from synthesis after an edit of the partition's grid script, and each stage of the CI sequence once. CI passes with it (commit 4fc0ef4)
+     - Closed
+   * - R22
+     - Minor
+     - ``make signoff`` builds the two levels side by side with ``-j2``, and the flow calls inherited its job slots. The partition's ECO stage asks the flow for its final report and GDS in one call, the two ran side by side, and the GDS step stopped on a missing DEF after 3 h 18 min of run ``r12``.
+     - Every call of the flow runs its goals one at a time (``-j1``), while the two levels still run side by side.
+     - Run ``r12`` resumed at commit 8297237: the partition's ECO stage wrote its report before its GDS and ended (``make[4]: warning: -j1 forced in submake``)
      - Closed

@@ -130,7 +130,7 @@ Clock
 
 The clock ``clk`` (clock ``core``, 12.218 ns) enters the top on met2 at the south edge, under the gap between ``u_sec`` and ``u_gps_b``.
 At the pin it is split into a net for the registers south of the SRAM row and a net that runs up the gap to the north channel, so no clock wire crosses an SRAM.
-Each partition ``clk`` pin has a ``clkbuf_16`` beside it, and the top's ECO stage puts a ``clkbuf_16`` ahead of each register tree of the top.
+Each partition ``clk`` pin has a ``clkbuf_16`` beside it, and the top's ECO stage may put a buffer ahead of each register tree of the top, as the next section describes.
 Tree nets are routed on met3 to met5 and leaf nets on the signal layers.
 
 Feed each partition's ``clk`` pin early by that partition's insertion delay.
@@ -154,9 +154,11 @@ Its Liberty view gives the delay as the clock tree paths of the ``clk`` pin, for
 
 The delay inside grows with a slower edge at the pin, so check the arrival at the partition registers in flat timing (``make flat-timing``) and not only against the view.
 The partition registers must lie within 0.15 ns of the mean clock arrival at the top's registers, at ss and at ff, and every port budget counts from that mean.
-The top's tree was built on the partition's abstract after its clock tree, whose insertion delay is shorter (2.101 / 2.761 ns at ss), so the ECO stage puts a buffer ahead of each of the top's register trees to make up the difference.
-Flat timing of run ``r11`` put the partition registers -0.105 (``u_part0``), -0.177, -0.183 and -0.185 ns (``u_part3``) from the top registers' mean at ss and -0.050 to -0.083 ns at ff.
-The buffers delay the top registers by about 0.32 ns at ss, twice what the partitions need, so three instances miss the 0.15 ns at ss, and this trim is open.
+The top's tree was built on the partition's abstract after its clock tree, whose insertion delay is shorter (2.101 / 2.761 ns at ss).
+The ECO stage therefore times the routed top at ss and at ff with each choice of cell ahead of the top's register trees, counting each partition from its ``clk`` pin and the final partition's register arrival behind it, and takes the choice that brings every partition nearest the top registers' mean.
+Flat timing of run ``r11``, whose ECO stage had a fixed ``clkbuf_16`` there, put the partition registers -0.105 (``u_part0``), -0.177, -0.183 and -0.185 ns (``u_part3``) from the top registers' mean at ss and -0.050 to -0.083 ns at ff, so three instances missed the 0.15 ns at ss.
+On the same routed top, the ECO stage of run ``r12`` chose no cell, with the partitions predicted +0.016 to +0.113 ns from the mean at ss and +0.008 to +0.047 ns at ff. Flat timing of that database has not been run yet, so this target is still open.
+
 
 Reset
 -----

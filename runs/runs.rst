@@ -339,3 +339,13 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 207,792
      - :doc:`top_route`
+   * - ``corr_part`` and ``corr_top`` ``r12``, ``make signoff`` from an empty build folder
+     - 7771d7f, resumed at 8297237 and 5c54983
+     - both levels routed (DEF the same as run ``r11``), partition ECO stage done; stopped in the top's ECO antenna rounds, then resumed
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`top_route`

@@ -525,3 +525,49 @@ The floorplan rules (21 passed, no dont-use cell in either level), the scan shif
 Flat timing of this build (``make flat-timing`` on the exports of both sign-off runs) met every port budget of all four instances in both modes at ss and ff, with the smallest margins +0.522 ns setup (feedthrough in of ``u_part0``) and +0.172 ns hold (secondary request of ``u_part1``).
 It failed the clock arrival target at ss: the partition registers lie -0.105, -0.177, -0.183 and -0.185 ns from the top registers' mean (``u_part0`` to ``u_part3``), against 0.15 ns, and -0.050 to -0.083 ns at ff.
 The ECO stage's root buffers delay the top's registers by about 0.32 ns at ss, where the partitions needed about 0.16, so the trim overshoots.
+
+Run r12: make signoff from an empty build folder
+------------------------------------------------
+
+Run ``r12`` is ``make signoff`` in a fresh clone of commit 7771d7f with an empty build folder, started at 10:38 on 15 cores.
+It rebuilt both levels from synthesis.
+Every stage came out as in run ``r11``: the partition's abstract after its clock tree was the same file, and the partition's and the top's routed DEF files were the same apart from their headers.
+So the stages that run ``r11`` had kept by stamps written by hand are the ones that the sources build.
+The partition's route took 1 h 41 min on 8 threads and the top's 2 h 52 min on 7 threads, side by side (global route 485 jumpers on 401 nets, then diode rounds of 1,418, 631, 264, 152 and 71 diodes, as in run ``r11``).
+
+After 3 h 18 min the run stopped in the partition's ECO stage.
+Its last step asks the flow for the final report and the GDS in one call, and under the ``-j2`` of ``make signoff`` the flow ran both side by side, so the GDS step found no DEF:
+
+.. code-block:: text
+
+   ERROR: RuntimeError: Unable to open file: .../corr_part/results/sky130hd/corr_part/eco//6_final.def (errno=2) in Layout.read
+   make[4]: *** [/opt/orfs/flow/Makefile:694: do-gds] Error 2
+
+Every call of the flow now runs its goals one at a time (``-j1``, commit 8297237).
+The same checkout, pulled to that commit, resumed ``make signoff`` at 13:57 over the same build folder.
+The stamps kept every stage of both levels up to the routed databases, and the partition's ECO stage ran again, because its stamp covers the file that was changed.
+Its result and the partition's hand-off views (LEF, Liberty and SDC) were the same as those of the clean-checkout build.
+
+The top's ECO stage now chooses the cell ahead of the two register tree roots by timing.
+Two sessions, one at ss and one at ff, time the routed top with its own extraction and each choice of cell.
+For each partition they add the arrival at its ``clk`` pin to the mean arrival of its registers behind the pin, which a session on the final partition measures with the kit's extraction for each pin slew (2.546 to 2.790 ns at ss and 0.952 to 1.008 ns at ff for 0.025 to 0.6 ns of slew).
+With a ``clkbuf_16`` at the roots of the same routed top, the method gives -0.068 to -0.165 ns, where flat timing of run ``r11``'s ECO database, which has that buffer, gave -0.105 to -0.185 ns, so it places the partitions 0.02 to 0.04 ns later than flat timing does.
+
+.. code-block:: text
+
+   top_eco: trim none             worst partition offset 0.113 ns (0.1126 0.0411 0.0184 0.0163 0.0471 0.0147 0.0083 0.0076)
+   top_eco: trim clkbuf_8         worst partition offset 0.164 ns (-0.0681 -0.1396 -0.1623 -0.1644 -0.0186 -0.0510 -0.0574 -0.0581)
+   top_eco: trim clkbuf_16        worst partition offset 0.165 ns (-0.0684 -0.1399 -0.1625 -0.1646 -0.0219 -0.0544 -0.0608 -0.0615)
+   top_eco: trim clkdlybuf4s15_2  worst partition offset 0.357 ns (-0.2604 -0.3318 -0.3545 -0.3566 -0.0844 -0.1169 -0.1232 -0.1239)
+   top_eco: trim none, worst partition offset 0.113 ns
+
+The values are ``u_part0`` to ``u_part3`` at ss, then at ff.
+Every buffer overshoots on this tree, so the stage inserted none.
+
+The top's ECO stage then did not converge on antennas.
+Its first pass left 11, 6, 3 and 3 violations after successive diode rounds (49, 12, 23 and 13 diodes), and each round's detailed route took up to 14 minutes, so ten rounds in each of two passes would have taken about four and a half hours.
+The run was stopped at 15:21 in the fourth round.
+The diodes of the flow's repair bring a net just inside its ratio, and the next round's detours and moved cells push such nets over again.
+The ECO stage now adds diodes until a net is 20% inside its ratio (``repair_antennas -ratio_margin 20``), and a violation left goes to its report and to sign-off's antenna check, where before it stopped the build (commit 5c54983).
+Since that changes the ECO script of both levels, ``make signoff`` resumed at 15:21 with the partition's ECO stage.
+It had not reached the top's ECO stage when this record was written, so no sign-off run, flat timing or report of run ``r12`` exists yet.
