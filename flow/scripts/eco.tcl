@@ -261,17 +261,23 @@ detailed_route {*}$route_arguments
 # Each round routes the repaired nets again, which can break a rule on a net
 # that passed before. In run r11 the fifth round left u_cfg_router/net4793
 # 4.7% over its met3 ratio, and in run r12 the first pass stayed at three
-# violations from its third round on, 14 minutes a round. Diodes are therefore
-# added until a net is 20% inside its ratio, so that a small detour does not
-# break it again, and the rounds go on to twice the flow's count. A violation
-# left is written to the report and judged by sign-off's antenna check.
+# violations from its third round on, 14 minutes a round. Diodes for nets 20%
+# inside their ratio made it worse (782 diodes and 21 violations after the
+# partition's first round). So the rounds go on to twice the flow's count
+# while each one lowers the count, and a violation left is written to the
+# report and judged by sign-off's antenna check.
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 2 * $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas -ratio_margin 20
+set antenna_left [check_antennas]
+while {$antenna_left && $antenna_rounds < 2 * $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
     detailed_route {*}$route_arguments
     incr antenna_rounds
+    set antenna_before $antenna_left
+    set antenna_left [check_antennas]
+    puts "ECO: antenna round $antenna_rounds, $antenna_before violations before and $antenna_left after"
+    if {$antenna_left >= $antenna_before} break
 }
-set antenna_left [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 puts "ECO: $antenna_rounds antenna rounds, $antenna_left violations left"
 if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
