@@ -125,7 +125,7 @@ The last two columns name that test or run and its result at commit da217df or l
      - Minor
      - About 4,100 antenna diodes at the top and 1,666 in the partition loaded their nets, and the diode repair during global routing rerouted clock nets off their layers.
      - Antennas are repaired by layer jumpers after global routing and by diodes after detailed routing.
-     - Partition (clean-checkout build): 92 jumpers on 82 nets and 1,609 diodes. Top, run ``r11``: 485 jumpers on 401 nets and 2,633 diodes in the final database, down from 4,199, with no pin over a slew limit. One antenna violation was left by the ECO stage's last diode round. In run ``r12`` the ECO stage stayed at three violations from its third round on, so it now adds diodes until a net is 20% inside its ratio, not yet in a built database (signoff/pending, corr_top:antenna)
+     - Partition (clean-checkout build): 92 jumpers on 82 nets and 1,609 diodes. Top, run ``r11``: 485 jumpers on 401 nets and 2,633 diodes in the final database, down from 4,199, with no pin over a slew limit. One antenna violation was left by the ECO stage's last diode round. In run ``r12`` the ECO stage stayed at three violations from its third round on, and diodes for every net within 20% of its ratio made the partition's first round worse (782 diodes, 21 violations). The rounds now stop when one does not lower the count, and no converging fix is known yet (signoff/pending, corr_top:antenna)
      - Open
    * - R19
      - Minor

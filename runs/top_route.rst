@@ -568,6 +568,9 @@ The top's ECO stage then did not converge on antennas.
 Its first pass left 11, 6, 3 and 3 violations after successive diode rounds (49, 12, 23 and 13 diodes), and each round's detailed route took up to 14 minutes, so ten rounds in each of two passes would have taken about four and a half hours.
 The run was stopped at 15:21 in the fourth round.
 The diodes of the flow's repair bring a net just inside its ratio, and the next round's detours and moved cells push such nets over again.
-The ECO stage now adds diodes until a net is 20% inside its ratio (``repair_antennas -ratio_margin 20``), and a violation left goes to its report and to sign-off's antenna check, where before it stopped the build (commit 5c54983).
-Since that changes the ECO script of both levels, ``make signoff`` resumed at 15:21 with the partition's ECO stage.
-It had not reached the top's ECO stage when this record was written, so no sign-off run, flat timing or report of run ``r12`` exists yet.
+A first change added diodes until a net was 20% inside its ratio (``repair_antennas -ratio_margin 20``, commit 5c54983).
+Since that changes the ECO script of both levels, ``make signoff`` resumed at 15:21 with the partition's ECO stage, and there it made things worse: its first round inserted 782 diodes for 12 violations, because the margin takes in every net near its ratio, and the moved cells left 21 violations.
+It was stopped at 15:54 and the margin was taken out (commit aa0520b).
+The rounds now go on to twice the flow's count only while each round lowers the count of violations, and a violation left goes to the stage's report and to sign-off's antenna check, where before it stopped the build.
+``make signoff`` resumed again at 15:55 with the partition's ECO stage.
+It had not reached the top's ECO stage when this record was written, so no sign-off run, flat timing or report of run ``r12`` exists yet, and the top's antenna repair in the ECO stage is still without a fix that converges.
