@@ -9,7 +9,7 @@ TOP_ECO_RUN = ECO_CLOCK_TRIM_DIR=$(TOP_ECO_RESULTS) \
 	ECO_SDC_FILE=$(TOP_SDC_FILE) \
 	ECO_TYPICAL_LIBS="$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib) $(TOP_PART_DIR)/corr_part_typical.lib" \
 	ECO_ROUTE_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_global_route.tcl \
-	ECO_PADDING_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_padding.tcl \
+	ECO_PADDING_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_padding.tcl ECO_ANTENNA_GRT=1 \
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_PROJECT_DIR)/flow/scripts/eco.tcl
 
 # The first pass makes the edits and times the nets that it changes by an
