@@ -1,7 +1,7 @@
 # Partition ECO
-# The antenna repair at the ECO's global route is off: the partition's ECO
-# ended with 0 violations after one round after detailed routing in run r12,
-# and its hand-off views come from that database.
+# No antenna repair at the ECO's global route (ECO_ANTENNA_HOOK empty): the
+# partition's ECO ended with 0 violations after one diode round after detailed
+# routing in run r12, and its hand-off views come from that database.
 
 ECO_SOURCE := $(PART_WORK)/results/sky130hd/corr_part/base
 ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
@@ -9,7 +9,7 @@ ECO_SPEF_DIR := $(PART_WORK)/objects/sky130hd/corr_part/eco/parasitics
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=eco
 ECO_RUN = ECO_SOURCE_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	ECO_SDC_FILE=$(ROOT)/constraints/corr_part_func.sdc ECO_TYPICAL_LIBS= ECO_EDITS= ECO_ANTENNA_GRT=0 \
+	ECO_SDC_FILE=$(ROOT)/constraints/corr_part_func.sdc ECO_TYPICAL_LIBS= ECO_EDITS= ECO_ANTENNA_HOOK= \
 	ECO_ROUTE_HOOK=$(ROOT)/flow/scripts/part_global_route.tcl ECO_PADDING_HOOK=$(ROOT)/flow/scripts/cell_padding.tcl \
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl
 

@@ -254,18 +254,13 @@ foreach name [dict keys $touched] {
 puts "ECO: rerouting [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Repair the antennas of the rerouted nets at global routing
-# Diodes and jumpers placed here are routed by the one detailed route that
-# follows, so no round after it reroutes nets that passed. Run r11 left
-# u_cfg_router/net4793 4.7% over its met3 side-area ratio after ten rounds
-# after detailed routing. On r11's final top with the wires of that net
-# removed and routed again by the incremental global route, this repair gave
-# 2 diodes, then 1 jumper and 0 violations, and the whole top had 0 antenna
-# violations after detailed routing (top run record, run r12 section). The level
-# sets ECO_ANTENNA_GRT to 1 or 0.
-if {$::env(ECO_ANTENNA_GRT)} {
-    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# Repair antennas at global routing, by the level's hook (none in the
+# partition), so that the one detailed route that follows routes the diodes
+# and jumpers with the rest
+if {$::env(ECO_ANTENNA_HOOK) ne ""} {
+    source $::env(ECO_ANTENNA_HOOK)
 }
+
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_arguments
