@@ -13,6 +13,12 @@
 # legalizer of the later rounds took in about 11,300 cells of the routed top,
 # and detailed routing then found no access point on the output of a clock
 # leaf buffer (trial on run r12's routed top, same record).
+#
+# The repair leaves a wire made from the global route on the unrouted nets
+# that it checks (42 of 43 in the trial), and detailed routing took such a
+# net for a routed one and stopped (DRT-1231, no access point on
+# clkleaf_eco_12/X). So every net that had no wire before the repair has none
+# after it.
 set block [ord::get_db_block]
 set held {}
 foreach inst [$block getInsts] {
@@ -21,6 +27,19 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} { lappend unrouted $net }
+}
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 foreach inst $held { $inst setPlacementStatus PLACED }
-puts "ECO: antenna repair at global routing done, [llength $held] cells held in place"
+set cleared 0
+foreach net $unrouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "ECO: antenna repair at global routing done, [llength $held] cells held in place,\
+    wires of $cleared of [llength $unrouted] unrouted nets removed again"
