@@ -574,3 +574,47 @@ It was stopped at 15:54 and the margin was taken out (commit aa0520b).
 The rounds now go on to twice the flow's count only while each round lowers the count of violations, and a violation left goes to the stage's report and to sign-off's antenna check, where before it stopped the build.
 ``make signoff`` resumed again at 15:55 with the partition's ECO stage.
 It had not reached the top's ECO stage when this record was written, so no sign-off run, flat timing or report of run ``r12`` exists yet, and the top's antenna repair in the ECO stage is still without a fix that converges.
+
+Antenna repair at the ECO stage's global route
+----------------------------------------------
+
+The ECO stage now repairs the antennas of the nets that it reroutes at its incremental global route, before its one detailed route, through a hook of the top (flow/scripts/top_eco_antennas.tcl; commits 7e37b1c, f117ab0 and a610e63).
+The diodes and jumpers placed there are routed by that detailed route with everything else, so the rounds after detailed routing are left only what the detailed route adds.
+The partition's ECO stage has no such hook: it ended with 0 violations after one round in run ``r12``.
+
+Trials, each in a session of its own:
+
+* On run ``r11``'s final top, with the wires of ``u_cfg_router/net4793`` removed and the net routed again by the incremental global route, ``repair_antennas -jumper_only`` found the violation and inserted no jumper.
+  With diodes allowed (three iterations) it inserted 2 diodes, then 1 jumper, and after detailed routing ``check_antennas`` found 0 violations on the whole top.
+* The top's ECO first pass on run ``r12``'s routed top, with the repair after the incremental global route: the legalizer of the repair's later iterations took in about 11,300 cells, and detailed routing stopped with ``DRT-1231`` (no access point on ``clkleaf_eco_12/X``).
+  With every placed cell locked during the repair it stopped the same way, and with diodes alone as well.
+  The repair had left a wire made from the global route on 42 of the 43 unrouted nets, and detailed routing took ``clkleaf_eco_12_net`` for a routed net.
+* With those wires removed again after the repair, the first pass ran to its end in 5 minutes (17:36 to 17:41), where in run ``r12`` each diode round after detailed routing had taken up to 14 minutes:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 9 antenna violations.
+   [INFO GRT-0015] Inserted 47 diodes.
+   [INFO GRT-0302] Inserted 2 jumpers for 2 nets.
+   [INFO GRT-0015] Inserted 12 diodes.
+   [INFO GRT-0015] Inserted 8 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+   ECO: antenna repair at global routing done, 11239 cells held in place, wires of 42 of 43 unrouted nets removed again
+   ECO: antenna round 1, 3 violations before and 1 after
+   ECO: antenna round 2, 1 violations before and 0 after
+   ECO: 2 antenna rounds, 0 violations left
+
+48 of the 67 diodes placed at the global route went on four read control nets of the measurement merge (``u_meas_merge/net4021`` to ``net4023`` and ``net4028``), the longest nets of the top.
+
+The second pass of the same trial (17:43 to 17:51) found 0 violations at the global route and 1 after detailed routing: the detailed route had taken ``u_meas_merge/net4061``, a net of 340 um from ``u_meas_merge/place4062`` to a ``mux4_2`` input that runs on met1 to met3 in the routed top, 257 um onto met5, 35% over the met5 side-area ratio (3976.45 against 2952.08).
+The flow's diode round after detailed routing placed one diode and left the violation, and the round stopped.
+A level with an antenna hook now routes each net that still breaks a rule after detailed routing again from the global route, with the same repair there (commit given in the run record of the next build).
+On the trial's final database this round placed 11 diodes on the net at the global route, and after detailed routing the top had 0 antenna violations:
+
+.. code-block:: text
+
+   ECO: routing 1 nets again from the global route: u_meas_merge/net4061
+   [INFO GRT-0012] Found 1 antenna violations.
+   [INFO GRT-0015] Inserted 11 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+   ECO: antenna round 1, 1 violations before and 0 after
