@@ -608,7 +608,7 @@ Trials, each in a session of its own:
 
 The second pass of the same trial (17:43 to 17:51) found 0 violations at the global route and 1 after detailed routing: the detailed route had taken ``u_meas_merge/net4061``, a net of 340 um from ``u_meas_merge/place4062`` to a ``mux4_2`` input that runs on met1 to met3 in the routed top, 257 um onto met5, 35% over the met5 side-area ratio (3976.45 against 2952.08).
 The flow's diode round after detailed routing placed one diode and left the violation, and the round stopped.
-A level with an antenna hook now routes each net that still breaks a rule after detailed routing again from the global route, with the same repair there (commit given in the run record of the next build).
+A level with an antenna hook now routes each net that still breaks a rule after detailed routing again from the global route, with the same repair there (commit 59fbde1).
 On the trial's final database this round placed 11 diodes on the net at the global route, and after detailed routing the top had 0 antenna violations:
 
 .. code-block:: text
