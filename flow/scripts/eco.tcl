@@ -256,9 +256,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Repair antennas at global routing, by the level's hook (none in the
 # partition), so that the one detailed route that follows routes the diodes
-# and jumpers with the rest
+# and jumpers with the rest. The hook defines eco_antenna_repair, for the nets
+# that global routing has just routed, and eco_antenna_round, for a round
+# after detailed routing.
 if {$::env(ECO_ANTENNA_HOOK) ne ""} {
     source $::env(ECO_ANTENNA_HOOK)
+    eco_antenna_repair
 }
 
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) \
@@ -273,41 +276,13 @@ detailed_route {*}$route_arguments
 # inside their ratio made it worse (782 diodes and 21 violations after the
 # partition's first round). So the rounds go on to twice the flow's count
 # while each one lowers the count, and a violation left is written to the
-# report and judged by sign-off's antenna check.
-#
-# A level with an antenna hook routes each violating net again from the
-# global route and repairs it there, as it did the rerouted nets. In the
-# trial of the top's second pass the detailed route had taken
-# u_meas_merge/net4061, a net of 340 um on met1 to met3 in the routed top,
-# 257 um onto met5, 35% over the met5 ratio, and the flow's diode after
-# detailed routing left it there.
-proc antenna_nets {} {
-    set file $::env(REPORTS_DIR)/6_0_eco_antenna_round.log
-    check_antennas -report_file $file
-    set stream [open $file]
-    set nets {}
-    foreach line [split [read $stream] \n] {
-        if {[regexp {^Net: (\S+)} $line -> name]} { lappend nets $name }
-    }
-    close $stream
-    if {![llength $nets]} { error "ECO: no net read from the antenna report $file" }
-    return [lsort -unique $nets]
-}
+# report and judged by sign-off's antenna check. A level with an antenna hook
+# makes its own rounds (eco_antenna_round).
 set antenna_rounds 0
 set antenna_left [check_antennas]
 while {$antenna_left && $antenna_rounds < 2 * $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     if {$::env(ECO_ANTENNA_HOOK) ne ""} {
-        set nets [antenna_nets]
-        global_route -start_incremental
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { error "ECO: the antenna report names $name, which is no net" }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        puts "ECO: routing [llength $nets] nets again from the global route: $nets"
-        global_route -end_incremental
-        source $::env(ECO_ANTENNA_HOOK)
+        eco_antenna_round
     } else {
         repair_antennas
     }
