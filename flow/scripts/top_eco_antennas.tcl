@@ -58,14 +58,27 @@ proc eco_antenna_nets {} {
     return [lsort -unique $nets]
 }
 
-# A round after detailed routing: each net that still breaks a rule is routed
-# again from the global route and repaired there. In the trial of the top's
-# second pass, detailed routing had taken u_meas_merge/net4061, a net of
-# 340 um on met1 to met3 in the routed top, 257 um onto met5, 35% over the met5
-# ratio, and the flow's diode round left it there; this round placed 11 diodes
-# at the global route and left 0 violations.
+# A round after detailed routing
+# The flow's diodes after detailed routing come first. They cleared the three
+# nets that run r12's routed top had left after the first detailed route in
+# the trial's first pass (3 violations, then 1, then 0), where routing them
+# again from the global route found no violation there, and detailed routing
+# left two of them over the ratio again: met2 and met3 stubs at a partition
+# pin and a buffer input with no diode below them. If the diodes do not lower
+# the count, each net that still breaks a rule is routed again from the global
+# route and repaired there, and eco.tcl's detailed route follows. In the
+# trial's second pass detailed routing had taken u_meas_merge/net4061, a net
+# of 340 um on met1 to met3 in the routed top, 257 um onto met5, 35% over the
+# met5 ratio, and the flow's diode left it there; routing it again placed 11
+# diodes at the global route and left 0 violations.
 proc eco_antenna_round {} {
     set block [ord::get_db_block]
+    set before [check_antennas]
+    repair_antennas
+    detailed_route {*}$::route_arguments
+    set after [check_antennas]
+    puts "ECO: diodes after detailed routing, $before violations before and $after after"
+    if {!$after || $after < $before} return
     set nets [eco_antenna_nets]
     global_route -start_incremental
     foreach name $nets {
