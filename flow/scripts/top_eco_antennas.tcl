@@ -66,28 +66,38 @@ proc eco_antenna_nets {} {
 # left two of them over the ratio again: met2 and met3 stubs at a partition
 # pin and a buffer input with no diode below them. If the diodes do not lower
 # the count, each net that still breaks a rule is routed again from the global
-# route and repaired there, and eco.tcl's detailed route follows. In the
-# trial's second pass detailed routing had taken u_meas_merge/net4061, a net
-# of 340 um on met1 to met3 in the routed top, 257 um onto met5, 35% over the
-# met5 ratio, and the flow's diode left it there; routing it again placed 11
-# diodes at the global route and left 0 violations.
+# route and repaired there. In the trial's second pass detailed routing had
+# taken u_meas_merge/net4061, a net of 340 um on met1 to met3 in the routed
+# top, 257 um onto met5, 35% over the met5 ratio, and the flow's diode left it
+# there; routing it again placed 11 diodes at the global route and cleared it,
+# and the detailed route then left a met3 stub over its ratio on another net
+# (net4729 at output246/A). So the steps go on, up to the flow's count, while
+# none raises the count.
 proc eco_antenna_round {} {
     set block [ord::get_db_block]
-    set before [check_antennas]
-    repair_antennas
-    detailed_route {*}$::route_arguments
-    set after [check_antennas]
-    puts "ECO: diodes after detailed routing, $before violations before and $after after"
-    if {!$after || $after < $before} return
-    set nets [eco_antenna_nets]
-    global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "ECO: the antenna report names $name, which is no net" }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set left [check_antennas]
+    for {set step 1} {$left && $step <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr step} {
+        set before $left
+        repair_antennas
+        detailed_route {*}$::route_arguments
+        set left [check_antennas]
+        puts "ECO: step $step, diodes after detailed routing, $before violations before and $left after"
+        if {$left > $before} break
+        if {!$left || $left < $before} continue
+        set nets [eco_antenna_nets]
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "ECO: the antenna report names $name, which is no net" }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "ECO: step $step, routing [llength $nets] nets again from the global route: $nets"
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
+        eco_antenna_repair
+        detailed_route {*}$::route_arguments
+        set left [check_antennas]
+        puts "ECO: step $step, $before violations before routing again from the global route and $left after"
+        if {$left > $before} break
     }
-    puts "ECO: routing [llength $nets] nets again from the global route: $nets"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
-    eco_antenna_repair
 }
