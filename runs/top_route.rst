@@ -608,8 +608,7 @@ Trials, each in a session of its own:
 
 The second pass of the same trial (17:43 to 17:51) found 0 violations at the global route and 1 after detailed routing: the detailed route had taken ``u_meas_merge/net4061``, a net of 340 um from ``u_meas_merge/place4062`` to a ``mux4_2`` input that runs on met1 to met3 in the routed top, 257 um onto met5, 35% over the met5 side-area ratio (3976.45 against 2952.08).
 The flow's diode round after detailed routing placed one diode and left the violation, and the round stopped.
-A level with an antenna hook now routes each net that still breaks a rule after detailed routing again from the global route, with the same repair there (commit 59fbde1).
-On the trial's final database this round placed 11 diodes on the net at the global route, and after detailed routing the top had 0 antenna violations:
+On the trial's final database, routing that net again from the global route with the same repair there placed 11 diodes on it, and after detailed routing the top had 0 antenna violations:
 
 .. code-block:: text
 
@@ -618,3 +617,12 @@ On the trial's final database this round placed 11 diodes on the net at the glob
    [INFO GRT-0015] Inserted 11 diodes.
    [INFO GRT-0012] Found 0 antenna violations.
    ECO: antenna round 1, 1 violations before and 0 after
+
+Routing again from the global route in place of the flow's diodes (commit 59fbde1) did not hold in the next trial of the first pass: the three nets left after the first detailed route (``net5727``, ``net5896``, ``net6387``) showed no violation on their global routes, and detailed routing left two of them over the ratio again, as met2 and met3 stubs at ``u_part3/tbl_gps_rdata[8]`` and at a buffer input with no diode below them (2 left after 2 rounds), where the flow's diodes had cleared them.
+Its first call also stopped once, because the incremental global route of a round had no congestion report file to write its markers to (``ODB-0269``).
+So the top's antenna hook now holds the whole repair (commits 3c62481, 0230fd4 and 6c11ef0), and the partition's ECO stage is left as it was:
+
+* ``eco_antenna_repair``, after the incremental global route of the rerouted nets: diodes and jumpers from the global routes, every placed cell locked, and the wires that the repair leaves on unrouted nets removed again.
+* ``eco_antenna_round``, after detailed routing, in steps up to the flow's count (5) while no step raises the count: the flow's diodes after detailed routing, and where they do not lower the count, each net that still breaks a rule routed again from the global route and repaired there.
+
+In the trial of the second pass with the round that stopped after one such step, the reroute cleared ``u_meas_merge/net4061``, and its detailed route left a met3 stub over its ratio on another net (``net4729`` at ``output246/A``), 1 violation before and 1 after, where the round had stopped; the steps were added for that.

@@ -71,8 +71,10 @@ proc eco_antenna_nets {} {
 # top, 257 um onto met5, 35% over the met5 ratio, and the flow's diode left it
 # there; routing it again placed 11 diodes at the global route and cleared it,
 # and the detailed route then left a met3 stub over its ratio on another net
-# (net4729 at output246/A). So the steps go on, up to the flow's count, while
-# none raises the count.
+# (net4729 at output246/A). The next step's diodes left 3 violations, two of
+# them 2% and 7% over their met4 ratio, and one more step of diodes on that
+# database cleared all three. So the steps go on up to the flow's count (5)
+# until none is left, also after a step that raises the count.
 proc eco_antenna_round {} {
     set block [ord::get_db_block]
     set left [check_antennas]
@@ -82,7 +84,6 @@ proc eco_antenna_round {} {
         detailed_route {*}$::route_arguments
         set left [check_antennas]
         puts "ECO: step $step, diodes after detailed routing, $before violations before and $left after"
-        if {$left > $before} break
         if {!$left || $left < $before} continue
         set nets [eco_antenna_nets]
         global_route -start_incremental
@@ -98,6 +99,5 @@ proc eco_antenna_round {} {
         detailed_route {*}$::route_arguments
         set left [check_antennas]
         puts "ECO: step $step, $before violations before routing again from the global route and $left after"
-        if {$left > $before} break
     }
 }
