@@ -623,6 +623,12 @@ Its first call also stopped once, because the incremental global route of a roun
 So the top's antenna hook now holds the whole repair (commits 3c62481, 0230fd4 and 6c11ef0), and the partition's ECO stage is left as it was:
 
 * ``eco_antenna_repair``, after the incremental global route of the rerouted nets: diodes and jumpers from the global routes, every placed cell locked, and the wires that the repair leaves on unrouted nets removed again.
-* ``eco_antenna_round``, after detailed routing, in steps up to the flow's count (5) while no step raises the count: the flow's diodes after detailed routing, and where they do not lower the count, each net that still breaks a rule routed again from the global route and repaired there.
+* ``eco_antenna_round``, after detailed routing, in steps up to the flow's count (5) until no violation is left: the flow's diodes after detailed routing, and where they do not lower the count, each net that still breaks a rule routed again from the global route and repaired there.
 
-In the trial of the second pass with the round that stopped after one such step, the reroute cleared ``u_meas_merge/net4061``, and its detailed route left a met3 stub over its ratio on another net (``net4729`` at ``output246/A``), 1 violation before and 1 after, where the round had stopped; the steps were added for that.
+How the round came to that, on the trial's second pass (each from the same first-pass database):
+
+* Round of one step (commit 0230fd4): the diodes left ``u_meas_merge/net4061``, the reroute cleared it, and its detailed route left a met3 stub over its ratio on another net (``net4729`` at ``output246/A``); 1 violation before and 1 after, and the stage stopped there.
+* Steps that stop when one raises the count (commit 6c11ef0): the second step's diodes raised 1 violation to 3 (``scan_in[18]``, a met1 stub with no diode, and ``net4734`` and ``net4713``, 7% and 2% over their met4 ratio at the inputs of output buffers), and the stage stopped with 3.
+* On that database, in a session of its own, one more step of the flow's diodes left 0 violations; a reroute from the global route instead left 1.
+
+So the steps now go on after a step that raises the count (commit ef6f3ec).
