@@ -253,11 +253,15 @@ signoff-top-route: $(PART_CTS_ABSTRACT)/corr_part_fast.lib
 	if [ $(PART_CTS_ABSTRACT)/corr_part_fast.lib -nt $(TOP_RESULTS)/1_synth.odb ]; then rm -f $(TOP_RESULTS)/1_synth.odb; fi
 	$(MAKE) TOP_PART_DIR=$(PART_CTS_ABSTRACT) $(TOP_RESULTS)/6_final.odb
 
-# The two sign-off runs and the checks that need neither of them run side by
-# side. Flat timing and the wiring report read the parasitics of both runs.
+# The partition's sign-off run comes before the top's, whose lvs and levels
+# checks need a run of the partition that passed on the same GDS: side by
+# side, in run r12, the top's found the partition's folder emptied and failed
+# both. The checks that need neither run go beside them. Flat timing and the
+# wiring report read the parasitics of both runs.
 .PHONY: signoff-part-run signoff-top-run signoff-floorplan signoff-scan signoff-flat signoff-report
 signoff-judge:
-	$(MAKE) -j6 signoff-part-run signoff-top-run signoff-floorplan signoff-scan reset-sim latency-sim
+	$(MAKE) -j4 signoff-part-run signoff-floorplan reset-sim latency-sim
+	$(MAKE) -j2 signoff-top-run signoff-scan
 	$(MAKE) -j2 signoff-flat signoff-report
 	@echo "signoff: both levels built, judged and checked"
 

@@ -74,6 +74,72 @@ buffer_row_crossings 300
 split_wide_leaves 150 clkleaf_eco
 split_crowded_branches 16 clkbranch_eco
 
+# Split the branches just made by the side of the SRAM row and by length
+# split_crowded_branches halves a branch's loads along its longer side only.
+# In the final top of run r12 that gave clkbranch_eco_1, at the south edge, a
+# leaf buffer of the north channel (clkbuf_leaf_31_clk_south_net6136, 450 um
+# away across u_gps_b) and eleven leaves over 917 um of the south edge: 0.457
+# pF at ss, 1.59 ns through the buffer, and the port register
+# u_gps_b_port0/response_data[0] 0.666 ns after the port registers' mean
+# against 0.5 ns (signoff clocks, port_skew). So each such branch's loads are
+# grouped by the side of the SRAM row that they are on, a group longer than
+# 600 um is halved, and every group but the one nearest the branch buffer
+# gets a copy of it from the parent net. On that database with estimated
+# wires this moved the register's clock 0.32 ns earlier, and the mean of all
+# top register clock pins by 0.002 ns.
+proc sram_row_span {} {
+    set low ""
+    set high ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+        if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+    }
+    if {$low eq ""} { error "top_eco: no SRAM found for the SRAM row" }
+    return [list $low $high]
+}
+proc split_branch_sides {branch_prefix max_span_um prefix} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    lassign [sram_row_span] row_low row_high
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] < 2} continue
+        if {![string match ${branch_prefix}_* [[$driver getInst] getName]]} continue
+        set north {}
+        set south {}
+        foreach load $loads {
+            if {2 * [lindex [$load getAvgXY] 2] > $row_low + $row_high} { lappend north $load } else { lappend south $load }
+        }
+        set groups {}
+        foreach group [list $north $south] {
+            if {![llength $group]} continue
+            lassign [load_span $group] width height
+            if {[llength $group] > 1 && max($width, $height) > $max_span_um * $micron} {
+                set axis [expr {$width >= $height ? 1 : 2}]
+                set keyed [lmap load $group { list $load {*}[lrange [$load getAvgXY] 1 2] }]
+                set sorted [lmap entry [lsort -integer -index $axis $keyed] { lindex $entry 0 }]
+                set half [expr {[llength $sorted] / 2}]
+                lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+            } else {
+                lappend groups $group
+            }
+        }
+        if {[llength $groups] < 2} continue
+        puts "top_eco: branch [$net getName] split into [llength $groups] groups of [join [lmap g $groups { llength $g }] {, }] loads"
+        set added [copy_driver_to_groups $driver $groups $prefix $added]
+    }
+    puts "top_eco: $added branch copies by the side of the SRAM row and by length"
+}
+split_branch_sides clkbranch_eco 600 clkside_eco
+
 # Give each far SRAM clock pin a buffer of its own
 # The clock tree hook joins each SRAM clock pin to the nearest leaf net, and
 # the longest of these wires (up to 290 um) left the registers on the same
