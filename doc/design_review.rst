@@ -119,14 +119,14 @@ The last two columns name that test or run and its result at commit da217df or l
      - Serious
      - The top's clock tree crossed the SRAM row, where the global router has no capacity, and the router's overflow rounds moved tree nets onto met1 and met2 (2.4 mm to the ``clk`` pin of ``u_part0`` in run r3). A leaf of eight registers spread over 640 um of the south channel and missed the clock slew limit.
      - ``clk`` is placed under the gap east of ``u_sec`` and split at the pin into a south and a north net, so no tree net crosses an SRAM. Every partition ``clk`` pin has a ``clkbuf_16`` beside it, the tree builder clusters at most 16 sinks within 50 um, and the clock tree hook splits any leaf wider than 150 um.
-     - Global route of run r9: tree nets on met3 to met5 apart from the pin stacks. Final database of run ``r11`` (``make top-report``): tree nets 8.5% on met1 and 10.3% on met2, 50 of 104 with more than 30 um there after detailed routing, leaf nets 78.6% on met1 by the router's rule for leaf nets, clock pin slew 95.9 ps at tt (signoff clocks). Flat timing of run ``r11``: partition registers -0.105 to -0.185 ns from the top registers' mean at ss, over 0.15 ns for three instances, because the ECO stage's fixed root buffers overshoot, and -0.050 to -0.083 ns at ff. The ECO stage now times each cell choice for the roots at ss and ff, with the final partition's register arrival behind its pin, and takes the best. On run ``r12``'s routed top it chose no cell (predicted +0.016 to +0.113 ns at ss), not yet judged by flat timing (signoff/pending, flat_clock_arrival)
+     - Global route of run r9: tree nets on met3 to met5 apart from the pin stacks. Final database of run ``r12`` at commit 457d1ae (``make top-report``): tree nets 7.7% on met1 and 10.2% on met2, 52 of 104 with more than 30 um there after detailed routing (signoff/pending, top_clock_layers), leaf nets 78.5% on met1 by the router's rule for leaf nets, clock pin slew 95.9 ps at tt (signoff clocks). The ECO stage times each cell choice for the tree roots at ss and ff, with the final partition's register arrival behind its pin, and takes the best: on run ``r12`` it chose no cell, predicting +0.016 to +0.113 ns at ss, and flat timing put the partition registers +0.015 to +0.102 ns from the top registers' mean at ss and -0.008 to +0.028 ns at ff, within 0.15 ns (FLAT PASS). Run ``r11``'s fixed ``clkbuf_16`` there had given -0.105 to -0.185 ns
      - Open
    * - R18
      - Minor
-     - About 4,100 antenna diodes at the top and 1,666 in the partition loaded their nets, and the diode repair during global routing rerouted clock nets off their layers.
-     - Antennas are repaired by layer jumpers after global routing and by diodes after detailed routing.
-     - Partition (clean-checkout build): 92 jumpers on 82 nets and 1,609 diodes. Top, run ``r11``: 485 jumpers on 401 nets and 2,633 diodes in the final database, down from 4,199, with no pin over a slew limit. One antenna violation was left by the ECO stage's last diode round. In run ``r12`` the ECO stage stayed at three violations from its third round on, and diodes for every net within 20% of its ratio made the partition's first round worse (782 diodes, 21 violations). The rounds now stop when one does not lower the count, and no converging fix is known yet (signoff/pending, corr_top:antenna)
-     - Open
+     - About 4,100 antenna diodes at the top and 1,666 in the partition loaded their nets, and the diode repair during global routing rerouted clock nets off their layers. The ECO stage's diode rounds after detailed routing did not converge at the top (run ``r11`` left one net 4.7% over its met3 ratio, run ``r12``'s first attempt stayed at three violations), because each round's detailed route pushed other nets over.
+     - Antennas are repaired by layer jumpers after global routing and by diodes after detailed routing. The top's ECO stage repairs its rerouted nets at the incremental global route (diodes and jumpers, every placed cell locked), and after detailed routing in steps: the flow's diodes, and for nets that they do not clear, a new route from the global route with the same repair (flow/scripts/top_eco_antennas.tcl).
+     - Partition (clean-checkout build): 92 jumpers on 82 nets and 1,609 diodes. Top, run ``r12`` at commit 457d1ae: 485 jumpers on 401 nets and 2,536 diodes in the routed database, and 2 jumpers and 82 diodes from the ECO stage (2,618 in the final database); both ECO passes ended with 0 violations (runs/top_route.rst), and sign-off's antenna check passed
+     - Closed
    * - R19
      - Minor
      - A register in the north channel drove a repeater 443 um away in the south channel across ``u_gps_a``, where no repeater can stand, and missed its slew and capacitance limits.
@@ -150,4 +150,16 @@ The last two columns name that test or run and its result at commit da217df or l
      - ``make signoff`` builds the two levels side by side with ``-j2``, and the flow calls inherited its job slots. The partition's ECO stage asks the flow for its final report and GDS in one call, the two ran side by side, and the GDS step stopped on a missing DEF after 3 h 18 min of run ``r12``.
      - Every call of the flow runs its goals one at a time (``-j1``), while the two levels still run side by side.
      - Run ``r12`` resumed at commit 8297237: the partition's ECO stage wrote its report before its GDS and ended (``make[4]: warning: -j1 forced in submake``)
+     - Closed
+   * - R23
+     - Serious
+     - The ECO stage's crowded-branch split halves a branch's loads along its longer side only. In run ``r12`` it gave ``clkbranch_eco_1``, at the south edge, a leaf buffer of the north channel 450 um away across ``u_gps_b`` and eleven leaves over 917 um of the south edge (0.457 pF, 1.59 ns at ss), and the port register ``u_gps_b_port0/response_data[0]`` was clocked 0.666 ns after the port registers' mean, against 0.5 ns (signoff clocks, port_skew). With the fixed ``clkbuf_16`` at the tree roots of run ``r11`` it had passed at 0.480 ns.
+     - The branches that the split makes are split again by the side of the SRAM row, a group longer than 600 um is halved, and each group but the nearest gets a copy of the branch buffer from the parent net.
+     - Run ``r12`` at commit 457d1ae: ``clkbranch_eco_1_net`` split into groups of 1, 5 and 6 loads (2 copies), port skew 0.445 ns at ss, signoff clocks passes (runs/top_route.rst)
+     - Closed
+   * - R24
+     - Minor
+     - ``make signoff`` ran the two sign-off runs side by side. The top's ``lvs`` and ``levels`` checks need a passing run of the partition on the same GDS, and in run ``r12`` they found the partition's folder emptied by its own run and failed.
+     - The partition's run comes first, beside the floorplan rules and the reset and latency simulations, and the top's run after it, beside the scan shift simulation.
+     - Run ``r12`` at commit 457d1ae: the partition's run passed first, and the top's ``lvs`` and ``levels`` checks passed (runs/top_route.rst)
      - Closed

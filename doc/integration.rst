@@ -3,7 +3,7 @@ Perlis-CORR integration notes
 
 Perlis-CORR is delivered as the partition ``corr_part``, hardened once, and the top ``corr_top``, which places it four times.
 You integrate ``corr_top`` into the chip as one block, and you need ``corr_part`` only to time or check the top flat.
-The figures below come from the build named with each of them, and every figure of the top comes from run ``r11`` (judged at commit 4db3057, runs/top_route.rst) unless it says otherwise.
+The figures below come from the build named with each of them. Figures of run ``r12`` come from ``make signoff`` judged at commit 457d1ae (runs/top_route.rst), where both levels passed sign-off; a figure of the top that names no run comes from run ``r11`` (commit 4db3057), whose routed databases run ``r12`` rebuilt the same, before run ``r12``'s ECO stage.
 
 Hand-off files
 --------------
@@ -38,9 +38,8 @@ The text views are committed under views/, and views/MANIFEST.rst lists the size
 
 Each constraint file stands alone and needs no file of the sign-off tool.
 The partition's files give the budget reference as a number for each corner, and the top's files give it as the clock pin of one top register (``-reference_pin``), the one that the sign-off procedure picked for the mean arrival.
-The partition's text views are committed, from the clean-checkout build.
-The top's are not yet, because its final database has not passed sign-off.
-Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them.
+The text views of both levels are committed from run ``r12`` (the partition's equal those of the clean-checkout build).
+Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r12`` it equals sign-off within 0.010 ns everywhere but the top's func-mode setup at ss, +1.795 ns against sign-off's +2.066 ns, which is open (signoff/pending, handoff_readback_top).
 
 Placing the partition
 ---------------------
@@ -123,7 +122,7 @@ The top joins them from its own met5 straps, which run east to west across the w
 Feed the top at both ends of every met5 strap, from the chip's core ring at the west and east edges.
 
 The 3% static IR drop limit is split into 1.0% inside a partition and 2.0% at the top, because the drops add.
-Sign-off measured 0.0105% in the partition (clean-checkout build, commit 2d35e2a) and 0.0387% at the top (run ``r11``), with 5 mW for each SRAM.
+Sign-off measured 0.0105% in the partition and 0.0387% at the top (run ``r12``), with 5 mW for each SRAM.
 
 Clock
 -----
@@ -156,8 +155,8 @@ The delay inside grows with a slower edge at the pin, so check the arrival at th
 The partition registers must lie within 0.15 ns of the mean clock arrival at the top's registers, at ss and at ff, and every port budget counts from that mean.
 The top's tree was built on the partition's abstract after its clock tree, whose insertion delay is shorter (2.101 / 2.761 ns at ss).
 The ECO stage therefore times the routed top at ss and at ff with each choice of cell ahead of the top's register trees, counting each partition from its ``clk`` pin and the final partition's register arrival behind it, and takes the choice that brings every partition nearest the top registers' mean.
-Flat timing of run ``r11``, whose ECO stage had a fixed ``clkbuf_16`` there, put the partition registers -0.105 (``u_part0``), -0.177, -0.183 and -0.185 ns (``u_part3``) from the top registers' mean at ss and -0.050 to -0.083 ns at ff, so three instances missed the 0.15 ns at ss.
-On the same routed top, the ECO stage of run ``r12`` chose no cell, with the partitions predicted +0.016 to +0.113 ns from the mean at ss and +0.008 to +0.047 ns at ff. Flat timing of that database has not been run yet, so this target is still open.
+Flat timing of run ``r11``, whose ECO stage had a fixed ``clkbuf_16`` there, put three partitions 0.177 to 0.185 ns before the top registers' mean at ss.
+In run ``r12`` the ECO stage chose no cell, predicting +0.016 to +0.113 ns at ss, and flat timing put the partition registers +0.102 (``u_part0``), +0.030, +0.017 and +0.015 ns (``u_part3``) from the top registers' mean at ss and +0.028 to -0.008 ns at ff, within 0.15 ns.
 
 
 Reset
@@ -189,7 +188,7 @@ No chain crosses a partition boundary, and the 8 flops of the reset synchronizer
      - the top logic
      - 780
 
-``make scan-sim`` shifts 2,399 random bits through every chain of the final netlists of both levels and compares them at the outputs (37,396 flops, run ``r11``, passed).
+``make scan-sim`` shifts 2,399 random bits through every chain of the final netlists of both levels and compares them at the outputs (37,396 flops, run ``r12``, passed).
 
 Constraints and rebudget
 ------------------------
@@ -254,7 +253,7 @@ Budget sheet
 ------------
 
 Every budget counts from the mean clock arrival at the registers of its own level, in both modes and at every corner.
-The margins are the smallest of the four instances over both modes at ss and ff, from flat timing of run ``r11`` (commit 4db3057, runs/top_route.rst).
+The margins are the smallest of the four instances over both modes at ss and ff, from flat timing of run ``r11`` (commit 4db3057, runs/top_route.rst). Flat timing of run ``r12`` gives the margins of each instance in runs/rebudget.rst (Final build); its smallest are +0.544 ns (setup) and +0.160 ns (hold), both at the feedthrough inputs of ``u_part0``.
 A setup margin is the budget less the delay outside the partition, and a hold margin is that delay less the minimum.
 
 .. list-table::
@@ -397,14 +396,13 @@ The top's flow and its sign-off read the PDK's own SRAM views unchanged.
 Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by a second ``clkinv_16`` and a ``buf_8`` beside that, so the chain keeps the polarity and gives the pin a sharp edge whatever edge arrives at the ``buf_8``.
 The three cells are placed at the floorplan and fixed, and the two ``clkinv_16`` cells and the three short nets are marked dont_touch, so no later repair changes them.
 The PDK LEF gives the SRAM inputs no antenna gate area, so the antenna checks do not see these pins as gates, and the nets to them are a few microns long.
-Run ``r11`` measured at most 0.0397 ns at ss, 0.0261 ns at tt and 0.0200 ns at ff, and setup and hold slacks of at least +4.703 ns and +0.239 ns at these pins (``make top-report``).
+Run ``r12`` measured at most 0.0398 ns at ss, 0.0261 ns at tt and 0.0200 ns at ff, and setup and hold slacks of at least +4.442 ns and +0.283 ns at these pins (``make top-report``).
 
 Open items
 ----------
 
-These items of the sign-off and of the project's own checks were open at run ``r11``, each with its figure in signoff/pending:
+These items of the project's own checks were open after run ``r12``, each with its figure in signoff/pending:
 
-- The top failed sign-off on one antenna violation (``u_cfg_router/net4793``, 4.7% over its met3 ratio), which the ECO stage left after its fifth diode round.
-- Flat timing put three partitions 0.177 to 0.185 ns before the top registers' mean at ss, against 0.15 ns. Every port budget of all four instances was met.
-- Detailed routing moves some of the top's clock tree nets onto met1 and met2 (8.5% and 10.3% of the tree wiring).
-- The top's views were not yet committed, and no ``make signoff`` from an empty build folder was run on these scripts, so the design is not signed off.
+- Detailed routing moves some of the top's clock tree nets onto met1 and met2 (7.7% and 10.2% of the tree wiring); the clock pin slew, the port skew and the arrival at the partitions are met.
+- The read-back of the top's hand-off files gives a func-mode setup at ss 0.271 ns worse than sign-off's; every other mode and corner agrees within 0.010 ns.
+- No BeiDou B1C chips are typed in from the interface control document, and the testbench weaknesses listed there.

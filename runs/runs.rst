@@ -340,12 +340,12 @@ Records of the runs that decided something are linked in the last column. The pa
      - 207,792
      - :doc:`top_route`
    * - ``corr_part`` and ``corr_top`` ``r12``, ``make signoff`` from an empty build folder
-     - 7771d7f, resumed at 8297237 and 5c54983
-     - both levels routed (DEF the same as run ``r11``), partition ECO stage done; stopped in the top's ECO antenna rounds, then resumed
-     - 
-     - 
-     - 
+     - 7771d7f, resumed by stage at 8297237, 5c54983, aa0520b, ef6f3ec and 457d1ae (judged)
+     - sign-off at 457d1ae: SIGNOFF PASS on both levels, FLAT PASS; slack and hold from sign-off (at ef6f3ec the top failed on port skew, and on lvs and levels, judged beside the partition)
+     - +2.066 (top), +0.179 (partition)
+     - 0
+     - +0.066 (top), +0.075 (partition)
      - 0
      - 0
-     - 
+     - 207,724 (top), 565,619 (partition)
      - :doc:`top_route`

@@ -17,16 +17,16 @@ corr_part,wire_length_um,2.32724e+06
 corr_top,bench_channel_samples_per_cycle,1
 corr_top,bench_cycles,180846
 corr_top,bench_feedthrough_cycles,4
-corr_top,cell_area_um2,207792
+corr_top,cell_area_um2,207724
 corr_top,core_area_um2,6.85218e+06
 corr_top,die_area_um2,6.97721e+06
 corr_top,excepted_endpoints,8
 corr_top,exceptions,6
-corr_top,hold_slack_ns,0.058785
+corr_top,hold_slack_ns,0.066482
 corr_top,max_delays_ns,5
 corr_top,period_ns,12.218
-corr_top,power_mw,364.121
-corr_top,setup_slack_ns,1.50069
+corr_top,power_mw,364.087
+corr_top,setup_slack_ns,2.06622
 corr_top,synth_cells,5366
 corr_top,timed_endpoints,21288
-corr_top,wire_length_um,1.46154e+06
+corr_top,wire_length_um,1.46085e+06

@@ -84,3 +84,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement"
+
+# Hand-off views, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/corr_top/corr_top.lef"
+built = "build/handoff/corr_top/corr_top.lef"
+
+[[rebuilt]]
+committed = "views/corr_top/corr_top_*.lib"
+built = "build/handoff/corr_top/corr_top_*.lib"
+
+[[rebuilt]]
+committed = "views/corr_top/corr_top_*_*.sdc"
+built = "build/handoff/corr_top/corr_top_*_*.sdc"
