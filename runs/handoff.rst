@@ -39,5 +39,7 @@ signoff/corr_top.toml now has ``[[rebuilt]]`` entries for them; ``signoff run --
    handoff-readback: FAIL
 
 The top's func-mode setup at ss is 0.271 ns worse on its hand-off files than in sign-off, while hold at ss and every figure at ff and in the shift mode agree.
-The hand-off SDC at ss counts the top's port delays from ``u_cfg_router/part_cfg_data[8]$_DFFE_PP_/CLK``, the register that the hand-off session picked for the mean arrival at ss (at ff it picked ``u_epoch_counter/offset[6]$_SDFF_PP0_/CLK``); the path that gives the difference has not been looked at yet.
+The hand-off SDC at ss counts the top's port delays from ``u_cfg_router/part_cfg_data[8]$_DFFE_PP_/CLK``, the same register that sign-off's procedure picked (at ff the hand-off session picked ``u_epoch_counter/offset[6]$_SDFF_PP0_/CLK``).
+Sign-off's worst func path at ss runs from ``u_part3/clk`` through the partition's ``scan_out[2]`` to the top's ``scan_out[14]`` (+2.066 ns), and the partition's hand-off Liberty at ss gives the arc from ``clk`` to ``scan_out[2]`` 0.259 ns more than the final abstract that the top's sign-off reads (5.237 against 4.978 ns at the smallest load; both views come from the same database, each written in a session of its own).
+Flat timing of the same build puts that path's arrival at ``scan_out[14]`` at 11.910 ns against 11.622 ns in sign-off, so the hand-off view is within about 0.03 ns of flat timing, and the final abstract that the top's sign-off reads is about 0.29 ns short on this arc; flat timing of the bank passes (setup +0.255 ns at ss).
 It stays open (signoff/pending, handoff_readback_top).
