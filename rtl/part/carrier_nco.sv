@@ -15,7 +15,8 @@ module carrier_nco (
     output logic [15:0]       phase_low,
     output logic [15:0]       phase_high,
     output logic signed [4:0] mixed_i,
-    output logic signed [4:0] mixed_q
+    output logic signed [4:0] mixed_q,
+    output logic              freq_held
 );
 
     logic [31:0] step;
@@ -51,6 +52,8 @@ module carrier_nco (
             pending_step <= write_data;
         end
     end
+
+    assign freq_held = pending_valid;
 
     // Add the low half at stage B and the high half at stage C
     assign low_sum = {1'b0, phase_low} + {1'b0, step_low};

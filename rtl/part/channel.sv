@@ -182,6 +182,7 @@ module channel #(
     logic        overlay_bit;
     logic        secondary_bit;
     logic        period_bit;
+    logic        code_freq_held;
 
     assign period_bit = system ? secondary_bit : overlay_bit;
 
@@ -210,7 +211,8 @@ module channel #(
         .period_wrap(period_wrap),
         .interval_end(interval_end_b),
         .early_uses_next(early_uses_next),
-        .replica(replica)
+        .replica(replica),
+        .freq_held(code_freq_held)
     );
 
     // Carrier NCO halves at stages B and C, mixed sample at stage C
@@ -218,6 +220,7 @@ module channel #(
     logic [15:0]       carrier_high;
     logic signed [4:0] mixed_i;
     logic signed [4:0] mixed_q;
+    logic              carrier_freq_held;
 
     carrier_nco u_carrier_nco (
         .clk(clk),
@@ -234,7 +237,8 @@ module channel #(
         .phase_low(carrier_low),
         .phase_high(carrier_high),
         .mixed_i(mixed_i),
-        .mixed_q(mixed_q)
+        .mixed_q(mixed_q),
+        .freq_held(carrier_freq_held)
     );
 
     // Route the primary streams to the table of the system
@@ -379,6 +383,10 @@ module channel #(
     );
 
     // Dump and phase records
+    // No phase capture starts in the cycle of a stop, which cuts the pipeline
+    // behind the tick sample before its record is complete.
+    logic phase_busy;
+
     record_builder #(
         .INDEX(INDEX)
     ) u_records (
@@ -393,7 +401,7 @@ module channel #(
         .shadow_sums(shadow_sums),
         .shadow_overflow(shadow_overflow),
         .shadow_count(shadow_count),
-        .tick_a(valid_a && tick_a),
+        .tick_a(valid_a && tick_a && !stop),
         .fraction_low_a(fraction_low),
         .fraction_high_b(fraction_high),
         .carrier_low_b(carrier_low),
@@ -406,10 +414,14 @@ module channel #(
         .phase_sent(phase_sent),
         .dump_ready(dump_ready),
         .phase_ready(phase_ready),
+        .phase_busy(phase_busy),
         .record_word(record_word)
     );
 
     // Keep the clock running while anything of the channel is in flight
-    assign busy = enable || start || pilot_pending || data_pending || secondary_pending || dump_ready || phase_ready;
+    // A phase capture begun before a stop and a frequency write held for the
+    // next dump each finish on the edges after it.
+    assign busy = enable || start || pilot_pending || data_pending || secondary_pending || dump_ready || phase_ready
+        || phase_busy || code_freq_held || carrier_freq_held;
 
 endmodule

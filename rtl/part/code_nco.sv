@@ -25,7 +25,8 @@ module code_nco (
     output logic        period_wrap,
     output logic        interval_end,
     output logic        early_uses_next,
-    output logic [3:0]  replica
+    output logic [3:0]  replica,
+    output logic        freq_held
 );
 
     localparam logic [13:0] LAST_CHIP = 14'd10229;
@@ -77,6 +78,8 @@ module code_nco (
             pending_step <= write_data;
         end
     end
+
+    assign freq_held = pending_valid;
 
     // Add the low half at stage A
     assign low_step = (pending_valid && interval_end) ? pending_step[15:0] : step[15:0];

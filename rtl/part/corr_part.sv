@@ -64,11 +64,8 @@ module corr_part #(
     logic        cfg_valid_q;
     logic [31:0] cfg_data_q;
     logic        meas_credit_q;
-    logic        gps_rvalid_q;
     logic [31:0] gps_rdata_q;
-    logic        bds_rvalid_q;
     logic [31:0] bds_rdata_q;
-    logic        sec_rvalid_q;
     logic [7:0]  sec_rdata_q;
 
     always_ff @(posedge clk) begin
@@ -82,16 +79,10 @@ module corr_part #(
             tick_a <= 1'b0;
             cfg_valid_q <= 1'b0;
             meas_credit_q <= 1'b0;
-            gps_rvalid_q <= 1'b0;
-            bds_rvalid_q <= 1'b0;
-            sec_rvalid_q <= 1'b0;
         end else begin
             tick_a <= epoch_tick;
             cfg_valid_q <= cfg_valid;
             meas_credit_q <= meas_credit;
-            gps_rvalid_q <= tbl_gps_rvalid;
-            bds_rvalid_q <= tbl_bds_rvalid;
-            sec_rvalid_q <= tbl_sec_rvalid;
         end
     end
 
@@ -178,7 +169,7 @@ module corr_part #(
         .client_rdata(gps_rdata),
         .port_req(tbl_gps_req),
         .port_addr(tbl_gps_addr),
-        .port_rvalid(gps_rvalid_q),
+        .port_rvalid(tbl_gps_rvalid),
         .port_rdata(gps_rdata_q)
     );
 
@@ -196,7 +187,7 @@ module corr_part #(
         .client_rdata(bds_rdata),
         .port_req(tbl_bds_req),
         .port_addr(tbl_bds_addr),
-        .port_rvalid(bds_rvalid_q),
+        .port_rvalid(tbl_bds_rvalid),
         .port_rdata(bds_rdata_q)
     );
 
@@ -214,7 +205,7 @@ module corr_part #(
         .client_rdata(sec_rdata),
         .port_req(tbl_sec_req),
         .port_addr(tbl_sec_addr),
-        .port_rvalid(sec_rvalid_q),
+        .port_rvalid(tbl_sec_rvalid),
         .port_rdata(sec_rdata_q)
     );
 

@@ -27,6 +27,7 @@ module record_builder #(
     input  logic         phase_sent,
     output logic         dump_ready,
     output logic         phase_ready,
+    output logic         phase_busy,
     output logic [31:0]  record_word
 );
 
@@ -89,6 +90,7 @@ module record_builder #(
 
     // Phase record, captured over three stages as the NCO halves arrive
     assign phase_take = tick_a && !phase_ready && !phase_fill_b && !phase_fill_c;
+    assign phase_busy = phase_fill_b || phase_fill_c;
 
     always_ff @(posedge clk) begin
         if (reset) begin

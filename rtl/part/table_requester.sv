@@ -27,6 +27,8 @@ module table_requester #(
     logic [CLIENTS-1:0]    upper_first;
     logic [CLIENTS-1:0]    any_first;
     logic [CLIENTS-1:0]    pick;
+    logic [CLIENTS-1:0]    offer;
+    logic [CLIENTS-1:0]    return_owner;
     logic                  can_launch;
     logic                  launch;
     logic [ADDR_WIDTH-1:0] winner_addr;
@@ -68,10 +70,13 @@ module table_requester #(
         end
     end
 
-    // Grant the chosen client when the port is free or its response is here
+    // Grant the chosen client when the port is free or its response arrives
+    // The response pin is used before its register, so that the next request
+    // leaves on the edge that captures the word, as the read pipeline counts.
+    assign offer = winner & client_req;
     assign can_launch = !busy || port_rvalid;
-    assign client_grant = (can_launch ? winner : '0) & client_req;
-    assign launch = |client_grant;
+    assign client_grant = can_launch ? offer : '0;
+    assign launch = can_launch && (|offer);
 
     always_comb begin
         winner_addr = '0;
@@ -87,7 +92,9 @@ module table_requester #(
             after_owner <= '0;
             port_req <= 1'b0;
             port_addr <= '0;
+            return_owner <= '0;
         end else begin
+            return_owner <= (busy && port_rvalid) ? owner : '0;
             port_req <= launch;
             if (launch) begin
                 busy <= 1'b1;
@@ -100,8 +107,9 @@ module table_requester #(
         end
     end
 
-    // Return the word to the client that asked
-    assign client_rvalid = (busy && port_rvalid) ? owner : '0;
+    // Return the word to the client that asked, kept apart from the owner of
+    // a request launched on the same edge
+    assign client_rvalid = return_owner;
     assign client_rdata = port_rdata;
 
 endmodule
