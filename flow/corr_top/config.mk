@@ -44,6 +44,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export TAPCELL_TCL     = $(TOP_SCRIPTS)/top_tapcell.tcl
 export PDN_TCL         = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL    = $(TOP_SCRIPTS)/top_pdn_pins.tcl
 export MAX_ROUTING_LAYER = met5
 
 # Scan: the top's own four chains on scan_in[19:16] and scan_out[19:16]

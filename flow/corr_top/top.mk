@@ -28,7 +28,7 @@ $(eval $(call stamp_rule,$(TOP_STAMPS)/synth.sum,$(call stamp_files,$(TOP_SETTIN
 $(eval $(call stamp_rule,$(TOP_STAMPS)/outline.sum,$(call stamp_files,$(TOP_FLOW_DIR)/common.mk \
 	$(TOP_PROJECT_DIR)/scripts/top_outline.py),))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/floorplan.sum,$(call stamp_files,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/, \
-	top_macros.tcl top_pins.tcl top_tapcell.tcl top_sram_drivers.tcl top_pdn.tcl scan_replace.tcl)),threads $(TOP_THREADS)))
+	top_macros.tcl top_pins.tcl top_tapcell.tcl top_sram_drivers.tcl top_pdn.tcl top_pdn_pins.tcl scan_replace.tcl)),threads $(TOP_THREADS)))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/place.sum,$(call stamp_files,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/, \
 	top_place.tcl top_padding.tcl scan_stitch.tcl top_resize.tcl top_read_registers.tcl top_place_repair.tcl \
 	top_buffers.tcl)),threads $(TOP_THREADS)))

@@ -25,8 +25,8 @@ foreach inst $held {
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: met1 rails, met4 straps in the top logic, met5 straps across the die
-# The met5 straps end on the die edge as pins, so the supply feeds each strap
-# at both ends.
+# The met5 straps reach the die's west and east edges, where the supply feeds
+# each strap at both ends (pins in top_pdn_pins.tcl).
 define_pdn_grid -name top -voltage_domains CORE -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
