@@ -102,12 +102,12 @@ part-abstract: | $(PART_RESULTS)/6_final.odb
 # Partition abstract for the top, one corner a session
 PART_ABSTRACT_DIR ?= $(ROOT)/build/corr_part/abstract
 PART_ABSTRACT_STAGE ?= 4_cts
-PART_ABSTRACT_SPEF ?=
+PART_ABSTRACT_EXTRACT ?= 0
 part-abstract-views: | $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).odb
 	@mkdir -p $(PART_LOGS)
 	for corner in slow typical fast; do \
 		ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(PART_RESULTS)/$(PART_ABSTRACT_STAGE).odb ABSTRACT_CLOCK_TREE=1 \
-		ABSTRACT_SPEF=$(PART_ABSTRACT_SPEF) ABSTRACT_SDC=$(ROOT)/constraints/corr_part_func.sdc \
+		ABSTRACT_EXTRACT=$(PART_ABSTRACT_EXTRACT) ABSTRACT_SDC=$(ROOT)/constraints/corr_part_func.sdc \
 		ABSTRACT_DIR=$(PART_ABSTRACT_DIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_splash -exit -threads 4 $(ROOT)/flow/scripts/part_abstract.tcl 2>&1 \
 			| tee $(PART_LOGS)/part_abstract_$$corner.log || exit 1; \
@@ -197,11 +197,11 @@ PART_ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
 PART_FINAL_ABSTRACT := $(PART_WORK)/abstract
 PART_CTS_ABSTRACT := $(PART_WORK)/abstract_cts
 $(eval $(call stamp_rule,$(PART_WORK)/stamps/abstract.sum,$(call stamp_files,$(ROOT)/constraints/corr_part_func.sdc \
-	$(addprefix $(ROOT)/flow/scripts/,part_abstract.tcl part_abstract_antenna.tcl)),))
+	$(addprefix $(ROOT)/flow/scripts/,part_abstract.tcl part_abstract_antenna.tcl kit_extraction.tcl)),))
 
 $(PART_FINAL_ABSTRACT)/corr_part_fast.lib: $(PART_ECO_RESULTS)/6_final.gds $(PART_WORK)/stamps/abstract.sum
 	$(MAKE) PART_VARIANT=eco PART_ABSTRACT_DIR=$(PART_FINAL_ABSTRACT) PART_ABSTRACT_STAGE=6_final \
-		PART_ABSTRACT_SPEF=$(PART_ECO_RESULTS)/6_final.spef part-abstract-views
+		PART_ABSTRACT_EXTRACT=1 part-abstract-views
 
 # Register arrival of the final partition behind its clock pin, for each pin
 # slew, from which the top's ECO stage trims its register trees
@@ -326,6 +326,8 @@ ci:
 	@echo "ci: partition flow through global placement"
 	$(MAKE) ci-flow
 	$(MAKE) ci-early
+	@echo "ci: floorplan and scan rule cases on the legalized placement"
+	$(MAKE) PART_VARIANT=ci check-floorplan-cases
 	@echo "ci: four-state reset simulation and its failing case"
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-case
@@ -337,6 +339,8 @@ ci:
 	$(MAKE) rate-sim-case
 	@echo "ci: scan shift simulation of the CI partition"
 	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim
+	@echo "ci: scan shift simulation cases"
+	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim-case
 	@echo "ci: PASS"
 
 # Scan shift and reset simulations

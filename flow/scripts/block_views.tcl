@@ -7,6 +7,8 @@ set views $::env(VIEWS_WRITE)
 set out $::env(VIEWS_DIR)
 set spef $::env(VIEWS_SPEF)
 
+source [file join [file dirname [info script]] kit_extraction.tcl]
+
 set title [dict get {corr_part "Correlator partition" corr_top "Correlator top level"} $design]
 
 proc progress {message} {
@@ -130,41 +132,9 @@ if {"netlist" in $views} {
 }
 
 # Extract as sign-off does
-# OpenRCX takes the kit's calibre rules for the corner and the kit's
-# resistance per cut, which the technology LEF leaves out. The database's
-# names hold '/', so the SPEF takes '|' as its divider, as sign-off's does.
 if {[info exists ::env(VIEWS_EXTRACT)] && $::env(VIEWS_EXTRACT)} {
-    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    file mkdir [file dirname $spef]
-    write_spef $spef.raw
-    set flat 0
-    foreach inst [$block getInsts] {
-        if {[string first / [$inst getName]] >= 0} { set flat 1; break }
-    }
-    if {$flat} {
-        exec sed {0,/^\*DIVIDER \/$/s//*DIVIDER |/} $spef.raw > $spef
-        file delete $spef.raw
-    } else {
-        file rename -force $spef.raw $spef
-    }
+    kit_extraction $rules $spef
     progress "extracted [file tail $spef] with the $rules rules"
-}
-
-# Read the parasitics with the file's own divider
-proc read_parasitics {file} {
-    set stream [open $file]
-    set divider /
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $stream
-    sta::set_path_divider $divider
-    read_spef $file
-    sta::set_path_divider /
 }
 
 # Count the drivers of loaded nets that the SPEF leaves unannotated

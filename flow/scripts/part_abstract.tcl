@@ -22,11 +22,25 @@ set ::clock_tree_built 1
 set ::writing_abstract 1
 read_sdc $::env(ABSTRACT_SDC)
 
-# Take wires from SPEF once routed, else from the placement
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
-    read_spef $::env(ABSTRACT_SPEF)
+# Write the abstract LEF before extraction, which drops the router's patches
+file mkdir $::env(ABSTRACT_DIR)
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/corr_part.lef
+    puts "part_abstract: wrote corr_part.lef"
+    source [file join [file dirname [info script]] part_abstract_antenna.tcl]
+}
+
+# Extract the routed block as sign-off and the hand-off views do, else take
+# wires from the placement
+if {[info exists ::env(ABSTRACT_EXTRACT)] && $::env(ABSTRACT_EXTRACT)} {
+    source [file join [file dirname [info script]] kit_extraction.tcl]
+    set rules [dict get {slow max typical nom fast min} $corner]
+    set spef $::env(ABSTRACT_DIR)/corr_part_$corner.spef
+    kit_extraction $rules $spef
+    read_parasitics $spef
+    puts "part_abstract: extracted [file tail $spef] with the $rules rules"
 } else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
@@ -34,11 +48,5 @@ set_propagated_clock [all_clocks]
 # Write the views
 # The model would otherwise count the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
-file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name corr_part_$corner $::env(ABSTRACT_DIR)/corr_part_$corner.lib
 puts "part_abstract: wrote corr_part_$corner.lib"
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/corr_part.lef
-    puts "part_abstract: wrote corr_part.lef"
-    source [file join [file dirname [info script]] part_abstract_antenna.tcl]
-}
