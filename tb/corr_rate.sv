@@ -8,6 +8,7 @@ module corr_rate;
     localparam int CLIENTS = 4 * CHANNELS;
     localparam int EPOCH_SAMPLES = 8184;
     localparam int START_CHIP = 10150;
+    localparam int ALL_SHORT_START_CHIP = 10200;
     localparam int START_LIMIT = 300;
     localparam int SHORT_INDEX = BDS_LENGTH - 1;
     localparam bit [31:0] TOP_RATE = 32'h0400_0000;
@@ -20,6 +21,9 @@ module corr_rate;
     int        short_channel;
     int        seed;
     int        deadline_cut;
+    bit        contention;
+    bit        response_delay;
+    int        response_edge;
     int        errors;
 
     // Clock, reset and cycle count
@@ -61,7 +65,7 @@ module corr_rate;
     logic [31:0] tbl_bds_rdata;
     logic        tbl_sec_req;
     logic [9:0]  tbl_sec_addr;
-    logic [1:0]  tbl_sec_rvalid;
+    logic        tbl_sec_rvalid;
     logic [7:0]  tbl_sec_rdata;
 
     corr_part #(
@@ -93,7 +97,7 @@ module corr_rate;
         .tbl_bds_rdata(tbl_bds_rdata),
         .tbl_sec_req(tbl_sec_req),
         .tbl_sec_addr(tbl_sec_addr),
-        .tbl_sec_rvalid(tbl_sec_rvalid[0]),
+        .tbl_sec_rvalid(tbl_sec_rvalid),
         .tbl_sec_rdata(tbl_sec_rdata),
         .scan_en(1'b0),
         .scan_in(4'd0),
@@ -124,22 +128,41 @@ module corr_rate;
         .write_data(write_data)
     );
 
-    // BeiDou primary table on port 0 of its copy, as u_bds_a_port0 serves u_part0
+    // Neighbour partition on the same SRAM ports. With contention set it
+    // launches a read of another word on every edge on which the partition
+    // under test launches one. It sits at requester 0, which the arbiter's
+    // alternation serves first whenever the last grant went to requester 1,
+    // so it wins every meeting and each read of the partition under test is
+    // captured on the fifth edge.
+    logic       neighbour_bds_req;
+    logic [8:0] neighbour_bds_addr;
+    logic       neighbour_sec_req;
+    logic [9:0] neighbour_sec_addr;
+
+    assign neighbour_bds_req = contention && tbl_bds_req;
+    assign neighbour_bds_addr = 9'((int'(tbl_bds_addr) + 160) % 321);
+    assign neighbour_sec_req = contention && tbl_sec_req;
+    assign neighbour_sec_addr = 10'((int'(tbl_sec_addr) + 225) % 451);
+
+    // BeiDou primary table on port 0 of its copy, with the arbiter in the
+    // two-requester form that the top uses for u_sec
     logic        bds_select;
     logic [8:0]  bds_addr;
     logic [31:0] bds_rdata;
+    logic [1:0]  bds_response_valid;
+    logic [31:0] bds_response_data;
 
     table_arbiter #(
-        .REQUESTERS(1),
+        .REQUESTERS(2),
         .ADDR_WIDTH(9),
         .DATA_WIDTH(32)
     ) u_bds_port0 (
         .clk(clk),
         .rst_n(top_rst_n),
-        .request_valid(tbl_bds_req),
-        .request_addr(tbl_bds_addr),
-        .response_valid(tbl_bds_rvalid),
-        .response_data(tbl_bds_rdata),
+        .request_valid({tbl_bds_req, neighbour_bds_req}),
+        .request_addr({tbl_bds_addr, neighbour_bds_addr}),
+        .response_valid(bds_response_valid),
+        .response_data(bds_response_data),
         .write_hold(write_bds),
         .write_enable(write_bds),
         .write_addr(write_addr[8:0]),
@@ -160,10 +183,12 @@ module corr_rate;
         .port1_rdata()
     );
 
-    // Secondary table on port 0, with the neighbour's request held low
+    // Secondary table on port 0, with the partition as u_part1 at requester 1
     logic       sec_select;
     logic [9:0] sec_addr;
     logic [7:0] sec_rdata;
+    logic [1:0] sec_response_valid;
+    logic [7:0] sec_response_data;
 
     table_arbiter #(
         .REQUESTERS(2),
@@ -172,10 +197,10 @@ module corr_rate;
     ) u_sec_port0 (
         .clk(clk),
         .rst_n(top_rst_n),
-        .request_valid({1'b0, tbl_sec_req}),
-        .request_addr({10'd0, tbl_sec_addr}),
-        .response_valid(tbl_sec_rvalid),
-        .response_data(tbl_sec_rdata),
+        .request_valid({tbl_sec_req, neighbour_sec_req}),
+        .request_addr({tbl_sec_addr, neighbour_sec_addr}),
+        .response_valid(sec_response_valid),
+        .response_data(sec_response_data),
         .write_hold(write_sec),
         .write_enable(write_sec),
         .write_addr(write_addr),
@@ -196,6 +221,25 @@ module corr_rate;
         .port1_rdata()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Optional extra stage on both responses, which makes every read one
+    // cycle longer than the table read pipeline allows
+    logic        bds_late_valid = 1'b0;
+    logic [31:0] bds_late_data = '0;
+    logic        sec_late_valid = 1'b0;
+    logic [7:0]  sec_late_data = '0;
+
+    always @(posedge clk) begin
+        bds_late_valid <= bds_response_valid[1];
+        bds_late_data <= bds_response_data;
+        sec_late_valid <= sec_response_valid[1];
+        sec_late_data <= sec_response_data;
+    end
+
+    assign tbl_bds_rvalid = response_delay ? bds_late_valid : bds_response_valid[1];
+    assign tbl_bds_rdata = response_delay ? bds_late_data : bds_response_data;
+    assign tbl_sec_rvalid = response_delay ? sec_late_valid : sec_response_valid[1];
+    assign tbl_sec_rdata = response_delay ? sec_late_data : sec_response_data;
 
     // Reference tables, channel setups and the sample source
     table_image     bds_table;
@@ -295,9 +339,99 @@ module corr_rate;
                     if (length == 11) begin
                         dumps_seen[channel]++;
                         $display("rate: cycle %0d, dump packet of channel %0d, late flag %0d", cycle, channel, packet[0][22]);
+                        if (packet[0][22])
+                            fail($sformatf("dump packet header %h of channel %0d carries the late flag", packet[0], channel));
                     end
                 end
                 packet.delete();
+            end
+        end
+    end
+
+    // Watch the request spacing and response edge of tbl_bds_ and tbl_sec_.
+    // A pair of requests is judged only when some stream requested from the
+    // first pulse through its response, so a queue was waiting and the next
+    // request must leave on the edge that captures the response.
+    localparam int PORTS = 2;
+    localparam int BINS = 16;
+    localparam int REPORTED = 3;
+    localparam string PORT_NAMES[PORTS] = '{"tbl_bds_", "tbl_sec_"};
+
+    logic [PORTS-1:0]              port_req;
+    logic [PORTS-1:0]              port_rvalid;
+    logic [PORTS-1:0][CLIENTS-1:0] port_waiting;
+
+    assign port_req = {tbl_sec_req, tbl_bds_req};
+    assign port_rvalid = {tbl_sec_rvalid, tbl_bds_rvalid};
+    assign port_waiting[0] = u_part.u_bds_requester.client_req;
+    assign port_waiting[1] = CLIENTS'(u_part.u_sec_requester.client_req);
+
+    longint           last_request[PORTS];
+    bit               answered[PORTS];
+    bit [CLIENTS-1:0] queue[PORTS];
+    bit               queued[PORTS];
+    int               requests[PORTS];
+    int               unqueued_pairs[PORTS];
+    int               wrong_spacings[PORTS];
+    int               wrong_edges[PORTS];
+    int               stray_events[PORTS];
+    int               spacing_count[PORTS][BINS];
+    int               edge_count[PORTS][BINS];
+
+    initial foreach (last_request[p]) last_request[p] = -1;
+
+    always @(negedge clk) begin
+        int distance;
+
+        for (int p = 0; p < PORTS; p++) begin
+            queue[p] = queue[p] & port_waiting[p];
+
+            // Count the edge that captures each response, from the launch edge
+            if (port_rvalid[p]) begin
+                if (last_request[p] < 0 || answered[p]) begin
+                    stray_events[p]++;
+                    if (stray_events[p] <= REPORTED)
+                        $display("ERROR rate: cycle %0d, %s response without a request in flight", cycle, PORT_NAMES[p]);
+                end else begin
+                    distance = int'(cycle - last_request[p]) + 1;
+                    edge_count[p][distance < BINS ? distance : BINS - 1]++;
+                    if (distance != response_edge) begin
+                        wrong_edges[p]++;
+                        if (wrong_edges[p] <= REPORTED)
+                            $display("ERROR rate: cycle %0d, %s response captured on edge %0d after its request, the run expects edge %0d",
+                                     cycle, PORT_NAMES[p], distance, response_edge);
+                    end
+                    answered[p] = 1'b1;
+                    queued[p] = |queue[p];
+                end
+            end
+
+            // Judge the spacing of each request after the previous one
+            if (port_req[p]) begin
+                if (last_request[p] >= 0) begin
+                    distance = int'(cycle - last_request[p]);
+                    if (!answered[p]) begin
+                        stray_events[p]++;
+                        if (stray_events[p] <= REPORTED)
+                            $display("ERROR rate: cycle %0d, %s request %0d cycles after the previous one, before its response",
+                                     cycle, PORT_NAMES[p], distance);
+                    end else if (queued[p]) begin
+                        spacing_count[p][distance < BINS ? distance : BINS - 1]++;
+                        if (distance != response_edge) begin
+                            wrong_spacings[p]++;
+                            if (wrong_spacings[p] <= REPORTED)
+                                $display("ERROR rate: cycle %0d, %s requests %0d cycles apart with streams waiting, expected %0d",
+                                         cycle, PORT_NAMES[p], distance, response_edge);
+                        end
+                    end else begin
+                        unqueued_pairs[p]++;
+                    end
+                end
+                requests[p]++;
+                last_request[p] = cycle;
+                answered[p] = 1'b0;
+                queued[p] = 1'b0;
+                queue[p] = port_waiting[p];
             end
         end
     end
@@ -461,6 +595,10 @@ module corr_rate;
     // With p = 10,000 the first pilot stream enters word 312 at chip 10,228,
     // so a data stream with index 11, which enters word 320 at chip 10,229,
     // takes the last place, and the one-chip stream is served next to last.
+    // In all_short every channel has pilot p 10,243 and w 12 and data p 12
+    // and w 10,231, so its pilot t and data t+w streams reach index 10,242
+    // at chip 0 and its other two leave bit 0 of word 320 there. Each of the
+    // 20 streams leaves a one-chip word at chip 0 or one chip after it.
     function automatic void make_setups();
         bit [31:0] code_phase;
         code_phase = 32'h0123_4567 ^ 32'(seed);
@@ -470,6 +608,14 @@ module corr_rate;
             restart[4 * short_channel] = 9999;
             restart[4 * short_channel + 2] = 11;
         end
+        if (test_case == "all_short") begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                restart[4 * c] = SHORT_INDEX;
+                restart[4 * c + 1] = 11;
+                restart[4 * c + 2] = 11;
+                restart[4 * c + 3] = SHORT_INDEX;
+            end
+        end
         for (int c = 0; c < CHANNELS; c++) begin
             setups[c].beidou = 1'b1;
             setups[c].dump = 1;
@@ -477,7 +623,7 @@ module corr_rate;
             setups[c].carrier_phase = 32'(c) * 32'h3000_0000;
             setups[c].code_freq = code_freq;
             setups[c].code_phase = code_phase;
-            setups[c].chip_start = START_CHIP;
+            setups[c].chip_start = test_case == "all_short" ? ALL_SHORT_START_CHIP : START_CHIP;
             setups[c].pilot_p = restart[4 * c] + 1;
             setups[c].pilot_w = wrap(longint'(restart[4 * c + 1]) - restart[4 * c], BDS_LENGTH);
             setups[c].data_p = restart[4 * c + 2] + 1;
@@ -570,6 +716,15 @@ module corr_rate;
         short_client = 4 * short_channel + 1;
         expected_owner = test_case == "p10000_w243" ? short_client + 1 : short_client;
         expected_ahead = test_case == "p10000_w243" ? CLIENTS - 2 : CLIENTS - 1;
+
+        // In all_short the ten streams that enter word 320 one chip before
+        // chip 0 are served in client order, so the round robin at chip 0
+        // runs from client 19 and client 16 is the last one-chip stream.
+        if (test_case == "all_short") begin
+            short_client = CLIENTS - 4;
+            expected_owner = CLIENTS - 2;
+            expected_ahead = CLIENTS - 3;
+        end
         together = 0;
         ahead = 0;
         margin = 1 << 30;
@@ -601,7 +756,7 @@ module corr_rate;
             $display("rate:   %6d %7d %-9s %7d %5d %4d %5d %4d %6d%s",
                      k, k / 4, STREAM_NAMES[k % 4], mark_request[k] - mark_cycle, mark_grant[k] - mark_cycle,
                      mark_arrival[k] - mark_cycle, mark_entry[k] - mark_cycle, mark_need[k] - mark_cycle,
-                     mark_need[k] - 2 - mark_arrival[k], k == short_client ? "  one-chip word" : "");
+                     mark_need[k] - 2 - mark_arrival[k], restart[k] == SHORT_INDEX ? "  one-chip word" : "");
             if (mark_request[k] == mark_request[short_client]) together++;
             if (k != short_client && mark_grant[k] < mark_grant[short_client]) ahead++;
         end
@@ -651,6 +806,42 @@ module corr_rate;
         $display("FIGURE rate_streams_ahead %0d", ahead);
     endfunction
 
+    // Print the response edges and request spacings of each port and judge them
+    function automatic void report_ports();
+        int    least[PORTS];
+        int    queued_pairs;
+        string edges;
+        string spacings;
+
+        least = '{CLIENTS, CHANNELS};
+        for (int p = 0; p < PORTS; p++) begin
+            queued_pairs = 0;
+            edges = "";
+            spacings = "";
+            for (int b = 0; b < BINS; b++) begin
+                if (edge_count[p][b] > 0) edges = {edges, $sformatf(",%0d:%0d", b, edge_count[p][b])};
+                if (spacing_count[p][b] > 0) spacings = {spacings, $sformatf(",%0d:%0d", b, spacing_count[p][b])};
+                queued_pairs += spacing_count[p][b];
+            end
+            edges = edges.len() > 0 ? edges.substr(1, edges.len() - 1) : "none";
+            spacings = spacings.len() > 0 ? spacings.substr(1, spacings.len() - 1) : "none";
+            $display("rate: %s %0d requests, responses by capture edge (edge:count) %s", PORT_NAMES[p], requests[p], edges);
+            $display("rate: %s spacing of requests with streams waiting (cycles:count) %s, %0d more pairs without a wait",
+                     PORT_NAMES[p], spacings, unqueued_pairs[p]);
+            $display("FIGURE rate_%s_edges %s", PORT_NAMES[p].substr(4, 6), edges);
+            $display("FIGURE rate_%s_spacings %s", PORT_NAMES[p].substr(4, 6), spacings);
+            if (queued_pairs < least[p])
+                fail($sformatf("%s had %0d pairs of requests with streams waiting, at least %0d needed to judge the spacing",
+                               PORT_NAMES[p], queued_pairs, least[p]));
+            if (wrong_spacings[p] > 0)
+                fail($sformatf("%s requests %0d times not %0d cycles apart with streams waiting", PORT_NAMES[p], wrong_spacings[p], response_edge));
+            if (wrong_edges[p] > 0)
+                fail($sformatf("%s responses %0d times not captured on edge %0d", PORT_NAMES[p], wrong_edges[p], response_edge));
+            if (stray_events[p] > 0)
+                fail($sformatf("%s %0d requests or responses out of turn", PORT_NAMES[p], stray_events[p]));
+        end
+    endfunction
+
     // Run the case
     initial begin
         longint last_sample;
@@ -668,7 +859,10 @@ module corr_rate;
         void'($value$plusargs("short_channel=%d", short_channel));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("deadline_cut=%d", deadline_cut));
-        if (test_case != "last_served" && test_case != "p10000_w243") begin
+        void'($value$plusargs("contention=%d", contention));
+        void'($value$plusargs("response_delay=%d", response_delay));
+        response_edge = contention ? 5 : 4;
+        if (test_case != "last_served" && test_case != "p10000_w243" && test_case != "all_short") begin
             $display("ERROR rate: unknown case %s", test_case);
             $display("RATE FAIL, unknown case");
             $finish;
@@ -678,8 +872,12 @@ module corr_rate;
             $display("RATE FAIL, unknown channel");
             $finish;
         end
-        $display("rate: case %s, CODE_FREQ %0d (%0.2f samples a chip), %0d channels, one-chip word on client %0d, deadline cut %0d cycles",
-                 test_case, code_freq, 2.0 ** 32 / real'(code_freq), CHANNELS, 4 * short_channel + 1, deadline_cut);
+        $display("rate: case %s, CODE_FREQ %0d (%0.2f samples a chip), %0d channels, one-chip words on %s, deadline cut %0d cycles",
+                 test_case, code_freq, 2.0 ** 32 / real'(code_freq), CHANNELS,
+                 test_case == "all_short" ? "every stream" : $sformatf("client %0d", 4 * short_channel + 1), deadline_cut);
+        if (contention) $display("rate: responses on edge 5, the neighbour at requester 0 wins every meeting");
+        else $display("rate: responses on edge 4, no neighbour request");
+        if (response_delay) $display("rate: one more register stage on every response");
 
         bds_table = legendre_table(BDS_LENGTH, 32);
         sec_table = legendre_table(SEC_LENGTH, 8);
@@ -751,6 +949,7 @@ module corr_rate;
             if (dumps_seen[c] == 0) fail($sformatf("channel %0d sent no dump packet", c));
         end
         report();
+        report_ports();
         for (int c = 0; c < CHANNELS; c++) if (start_sample[c] >= 0) check_packets(c, last_sample);
         if (errors == 0) $display("RATE PASS");
         else $display("RATE FAIL, %0d errors", errors);

@@ -5,12 +5,13 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
 RATE_WORK ?= $(RATE_ROOT)/build/rate5_sim
+RATE_RTL ?= $(RATE_ROOT)/rtl/part
 RATE_SIM = PDK_ROOT=$(PDK_ROOT) $(RATE_ROOT)/tb/rate_sim.sh
 
 .PHONY: rate-sim rate-sim-case
 
 rate-sim:
-	$(RATE_SIM) --work $(RATE_WORK)
+	$(RATE_SIM) --work $(RATE_WORK) --rtl $(RATE_RTL)
 
 # Each case must fail in the simulation itself, with every line that its file expects
 rate-sim-case:

@@ -6,6 +6,7 @@ set -uo pipefail
 script_dir=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$script_dir/.." && pwd)
 work=build/rate5_sim
+rtl_dir=$root/rtl/part
 case_file=""
 build_jobs=3
 sim_jobs=2
@@ -20,11 +21,12 @@ fail() {
 while [[ $# -gt 0 ]]; do
     case $1 in
         --work) work=$2; shift 2 ;;
+        --rtl) rtl_dir=$2; shift 2 ;;
         --case) case_file=$2; shift 2 ;;
         --jobs) build_jobs=$2; shift 2 ;;
         --time-limit) time_limit=$2; shift 2 ;;
         --reuse) reuse=1; shift ;;
-        *) echo "Usage: $0 [--work DIR] [--case ARGS_FILE] [--jobs N] [--time-limit SECONDS] [--reuse]"; exit 2 ;;
+        *) echo "Usage: $0 [--work DIR] [--rtl PARTITION_RTL_DIR] [--case ARGS_FILE] [--jobs N] [--time-limit SECONDS] [--reuse]"; exit 2 ;;
     esac
 done
 [[ $build_jobs =~ ^[1-3]$ ]] || fail "--jobs must be 1 to 3"
@@ -40,19 +42,28 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 done
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
+[[ -d $rtl_dir ]] || fail "no partition RTL folder $rtl_dir"
+rtl_dir=$(cd "$rtl_dir" && pwd)
 cd "$root" || fail "no project root"
-echo "Rate sim: work folder $work, $(verilator --version)"
+echo "Rate sim: work folder $work, partition RTL $rtl_dir, $(verilator --version)"
 
-# Runs, each a name and its plusargs. Each case moves its one-chip stream
-# through the five channels, so the stream served last at chip 0 sits in a
-# different channel in each run. A case file adds its plusargs to one run of
+# Runs, each a name and its plusargs, first with every response on the
+# fourth edge and then with a neighbour that puts every response on the
+# fifth. The two worst cases move their one-chip stream through the five
+# channels, so the stream served last at chip 0 sits in a different channel
+# in each run. all_short gives every stream a one-chip word at chip 0 or
+# one chip later and runs once. A case file adds its plusargs to one run of
 # the worst case alone.
 runs=()
-for channel in 0 1 2 3 4; do
-    runs+=("last_served_$channel +case=last_served +short_channel=$channel +seed=$((channel + 1))")
-done
-for channel in 0 1 2 3 4; do
-    runs+=("p10000_w243_$channel +case=p10000_w243 +short_channel=$channel +seed=$((channel + 11))")
+for edge in 4 5; do
+    contention=$((edge - 4))
+    for channel in 0 1 2 3 4; do
+        runs+=("edge${edge}_last_served_$channel +case=last_served +short_channel=$channel +seed=$((channel + 1)) +contention=$contention")
+    done
+    for channel in 0 1 2 3 4; do
+        runs+=("edge${edge}_p10000_w243_$channel +case=p10000_w243 +short_channel=$channel +seed=$((channel + 11)) +contention=$contention")
+    done
+    runs+=("edge${edge}_all_short_0 +case=all_short +seed=21 +contention=$contention")
 done
 if [[ -n $case_file ]]; then
     [[ -f $case_file ]] || fail "missing case file $case_file"
@@ -77,7 +88,7 @@ EOF
 # Build the bench with the partition, the top's table path and the model.
 # The SRAM models are read from the kit and print every access into the logs.
 rtl_files=(
-    rtl/part/*.sv
+    "$rtl_dir"/*.sv
     rtl/top/reset_sync.sv
     rtl/top/table_loader.sv
     rtl/top/table_arbiter.sv
@@ -125,10 +136,19 @@ for run in "${runs[@]}"; do
     grep -q -E '^ERROR|%Error' "$log" 2> /dev/null && verdict=FAIL
     margin=$(figure last_margin_cycles "$log")
     [[ $margin =~ ^-?[0-9]+$ ]] || verdict=FAIL
+
+    # Require one request spacing at each port, the edge that the run sets
+    edge=4
+    [[ " $arguments " == *" +contention=1 "* ]] && edge=5
+    for port in bds sec; do
+        [[ $(figure ${port}_spacings "$log") =~ ^$edge:[0-9]+$ ]] || verdict=FAIL
+    done
     echo "Rate sim: $name ($arguments): $(figure streams_together "$log") streams request at chip 0," \
         "$(figure streams_ahead "$log") served ahead of the one-chip word, which is ready $(figure last_service_cycles "$log")" \
         "cycles after the word change and needed at $(figure last_deadline_cycles "$log"), margin ${margin:-none}," \
-        "smallest margin of any word $(figure smallest_margin_cycles "$log"): $verdict"
+        "smallest margin of any word $(figure smallest_margin_cycles "$log");" \
+        "responses by edge at tbl_bds_ $(figure bds_edges "$log") and tbl_sec_ $(figure sec_edges "$log")," \
+        "spacings with streams waiting $(figure bds_spacings "$log") and $(figure sec_spacings "$log"): $verdict"
     echo "${name%_[0-9]} ${margin:-none}" >> "$work/figures.txt"
     if [[ $verdict != PASS ]]; then
         grep -E '^ERROR|%Error|^RATE FAIL' "$log" 2> /dev/null | head -n 12 | sed 's/^/  /'
