@@ -77,7 +77,7 @@ The last two columns name that test or run and its result at commit da217df or l
      - Minor
      - The 3-bit last word lets a stream request word 0 only on leaving word 319, shortly before the early tap needs it. With five channels, 20 streams can queue for about 100 cycles.
      - The specification derives the highest code rate with five channels and the short last word, and the bench stays at or below it. Superseded in its figure by R14.
-     - ``make rate-sim``: a partition with five channels beside the top's BeiDou table arbiter and the kit's SRAM models at a CODE_FREQ of 2^26. All 20 streams of the port request at the same carry, and the one-chip word of R14, which is shorter than the 3-bit word, is served last (passes, margin 7 cycles). ``make rate-sim-case`` fails at 58 samples a chip (in CI)
+     - ``make rate-sim``: a partition with five channels beside the top's BeiDou table arbiter and the kit's SRAM models at a CODE_FREQ of 2^26. All 20 streams of the port request at the same carry, and the one-chip word of R14, which is shorter than the 3-bit word, is served last (passes, margin 26 cycles with every read on the fourth edge and 6 with every read on the fifth). ``make rate-sim-case`` fails at 58 samples a chip (in CI)
      - Closed
    * - R11
      - Minor
@@ -101,7 +101,7 @@ The last two columns name that test or run and its result at commit da217df or l
      - Serious
      - The prefetch bound assumed the 3-bit last word was the shortest. Truncation can leave one bit of it in use (p = 10,000 and w = 243 restart the second pilot stream at index 10,242), which gives a deadline of 1.75 chips, less than the 3-bit bound, so the code rate allowed by R10 makes a stream late.
      - The highest code rate is a CODE_FREQ of 2^26 (112 cycles of deadline against 106 of service with five channels), and the bench never runs above it.
-     - ``make rate-sim`` with five channels at 2^26 and the one-chip stream in each channel in turn. With p = 10,000 and w = 243 it is served 19th of 20 (margin 12 cycles), and a stream that restarts at index 10,242 is served 20th, with its chip ready 106 cycles after its word change and needed at 113 (margin 7). No word is late and every chip and packet equals the reference model (passes). ``make rate-sim-case`` fails at 58 samples a chip and with every chip needed 8 cycles earlier (in CI)
+     - ``make rate-sim`` with five channels at 2^26 and the one-chip stream in each channel in turn. Each case runs with every read on the fourth edge and again on the fifth, with the request spacing at the port checked (4 and 5 cycles). With p = 10,000 and w = 243 the stream is served 19th of 20 (margin 30 and 11 cycles), and a stream that restarts at index 10,242 is served 20th, with its chip ready 107 cycles after its word change on the fifth edge and needed at 113 (margin 6). No word is late and every chip and packet equals the reference model (passes). ``make rate-sim-case`` fails at 58 samples a chip, with every chip needed 7 cycles earlier, and with reads one edge later than the run expects (in CI)
      - Closed
    * - R15
      - Serious
