@@ -35,6 +35,7 @@ module code_nco (
     logic [31:0] pending_step;
     logic        pending_valid;
     logic        take_pending;
+    logic        hold_write;
     logic [15:0] low_step;
     logic [16:0] low_sum;
     logic        low_carry;
@@ -56,25 +57,28 @@ module code_nco (
     logic        interval_at_last;
 
     // Frequency registers, a held write is used from the next interval
+    // A write in the start cycle is held as well, because the first sample
+    // adds the low half of the step in that cycle and the high half after it.
+    assign hold_write = running || start;
     assign take_pending = pending_valid && ((interval_end && advance) || !running);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             pending_valid <= 1'b0;
         end else if (freq_write) begin
-            pending_valid <= running;
+            pending_valid <= hold_write;
         end else if (take_pending) begin
             pending_valid <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (freq_write && !running) begin
+        if (freq_write && !hold_write) begin
             step <= write_data;
         end else if (take_pending) begin
             step <= pending_step;
         end
-        if (freq_write && running) begin
+        if (freq_write && hold_write) begin
             pending_step <= write_data;
         end
     end
