@@ -180,6 +180,9 @@ include $(ROOT)/flow/corr_part/eco.mk
 # Highest code rate with five channels a partition
 include $(ROOT)/tb/rate.mk
 
+# Stops at an epoch tick and their phase records
+include $(ROOT)/tb/stop.mk
+
 # Hand-off SDC of the partition, with the budget reference written out
 include $(ROOT)/scripts/handoff.mk
 
@@ -261,6 +264,7 @@ signoff-top-route: $(PART_CTS_ABSTRACT)/corr_part_fast.lib
 .PHONY: signoff-part-run signoff-top-run signoff-floorplan signoff-scan signoff-flat signoff-report
 signoff-judge:
 	$(MAKE) -j4 signoff-part-run signoff-floorplan reset-sim latency-sim
+	$(MAKE) rate-sim stop-sim
 	$(MAKE) -j2 signoff-top-run signoff-scan
 	$(MAKE) -j2 signoff-flat signoff-report
 	@echo "signoff: both levels built, judged and checked"
@@ -337,6 +341,9 @@ ci:
 	@echo "ci: highest code rate with five channels and its failing cases"
 	$(MAKE) rate-sim
 	$(MAKE) rate-sim-case
+	@echo "ci: stops at an epoch tick and their failing cases"
+	$(MAKE) stop-sim
+	$(MAKE) stop-sim-case
 	@echo "ci: scan shift simulation of the CI partition"
 	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim
 	@echo "ci: scan shift simulation cases"
