@@ -161,6 +161,7 @@ Every partition receives ``epoch_tick`` with the first sample of every epoch, an
 
 A write to the epoch period register ends the current epoch early.
 The sample presented in the cycle after the one in which the packet's last word is accepted starts the next epoch, and every later epoch has the new length.
+Until that restart, epochs keep the old length.
 Epoch numbers keep counting across this restart.
 Epoch numbers in packets are 12 bits and wrap.
 
@@ -170,7 +171,7 @@ Configuration port
 A word is accepted in a cycle in which ``cfg_valid`` and ``cfg_ready`` are both high.
 ``cfg_ready`` is high whenever the logic is out of reset, so the port accepts one word per cycle.
 A packet is a header word, with ``cfg_first`` high, followed by ``count`` data words with ``cfg_first`` low.
-After reset the router drops words until it sees a header.
+A word without ``cfg_first`` between packets is dropped, and the router is between packets after reset.
 The router takes a word as a header only when it expects one, so a word with ``cfg_first`` high inside a packet is taken as data.
 This keeps the partitions, which see no ``cfg_first``, in step with the router.
 
@@ -336,7 +337,10 @@ It starts at the first epoch tick after all of them have arrived.
 The first sample that it correlates is the first sample of that epoch, with the phases that registers 2, 4, 5, 7, 9, 11 and 13 give.
 All streams of a channel hold their first words within 300 cycles of the enable write when no table is being loaded, so a channel enabled at least 300 cycles before an epoch starts starts with that epoch.
 
-When enable is written to 0, the channel stops correlating in the same cycle and discards its sums.
+When enable is written to 0, the channel stops correlating and discards its sums.
+The last sample that it correlates is the one presented two cycles before the cycle in which the CONTROL data word is accepted at the top.
+At a partition's port it is the sample presented there two cycles before the cycle in which the data word is presented.
+An interval that ends with that sample or earlier is still dumped.
 A table read that is in flight completes, and a record that is ready or being sent is still sent.
 Registers 2, 4, 5 and 11 load the working carrier, code and overlay state directly, so after a channel has run they hold the state at which it stopped.
 Write them again before you enable the channel again.
@@ -354,11 +358,22 @@ The wrap ends a code period, and the overlay or secondary bit index ``j`` advanc
 
 A write to CARRIER_FREQ or CODE_FREQ on a running channel takes effect at the next dump.
 The step from the first sample of the next dump interval to the second one is the first that uses the new value.
+For a CODE_FREQ write, the next dump ends the first interval whose last sample is presented at least one cycle after the cycle in which the data word is accepted at the top.
+For a CARRIER_FREQ write, it ends the first interval whose last sample is presented in that cycle or later.
+
 On a stopped channel, the new value is used from the start.
+A channel that is enabled but has not started yet counts as stopped until the cycle in which its first sample is presented, so a write whose data word is accepted in that cycle or later waits for the channel's first dump.
+A CODE_FREQ data word must not be accepted in the cycle just before that first sample, because the channel's first step would then mix the old and the new value.
+At a partition's port every count in this section is the same, taken from the cycle in which the data word is presented there.
 
 The highest code rate is a CODE_FREQ of 2^26 (64 samples per chip, 1.25 times nominal).
 At or below it no stream is late, with five channels in a partition and every stream leaving a one-chip word at the same moment.
 The specification derives this limit.
+
+The lowest code rate is a CODE_FREQ of 2^22 (1,024 samples per chip), at which a 10 ms interval holds 10,475,520 samples.
+Lower values are not allowed.
+Below about 2^21.3 a 10 ms interval holds more than 2^24 samples, which the 24-bit sample count of the dump packet cannot show.
+At 0 the channel never dumps, so a later CODE_FREQ write, which waits for the next dump, never takes effect.
 
 Primary codes
 ~~~~~~~~~~~~~
@@ -437,18 +452,25 @@ A dump interval ends with the sample after which ``f`` carries for the ``1023 * 
 The next sample starts the next interval, with the sums cleared.
 At the end of an interval, the sums, their sample count and overflow flags and the time of its last sample are copied to the channel's dump record.
 If the previous dump record has not been wholly sent, nothing is copied, and the channel's lost dump count grows by one, saturating at 255.
-The count is reported in the next dump packet and then cleared.
+The count is copied with the next dump record and then cleared.
 
 Each channel also has a late flag.
 It is set when a stream needs a word that has not arrived.
 It is reported with the dump interval in which it was set.
+The streams keep their place while a word is late, so the intervals after the one with the late flag are exact again unless a word is late in them too.
 
 Phase records
 ~~~~~~~~~~~~~
 
 At every epoch tick, each running channel captures the epoch number, ``n``, ``f`` and ``c`` of that epoch's first sample together, including the tick at which it starts.
 If the previous phase record has not been wholly sent, the new one is dropped and the channel's dropped phase count grows by one, saturating at 255.
-The count is reported in the next phase packet and then cleared.
+The count is copied with the next phase record and then cleared.
+
+A stop that meets a tick gives that tick either no phase record or a whole one.
+When the CONTROL data word is accepted at the top before the cycle in which the tick's first sample is presented, the tick has no record.
+When it is accepted in that cycle or later, the tick's record is captured whole and sent as usual.
+The record then holds the epoch number, ``n``, ``f`` and ``c`` of the tick's first sample, even when the stop ends correlation before that sample.
+At a partition's port the same holds, counted from the cycle in which the tick's first sample and ``epoch_tick`` are presented.
 
 Measurement port
 ----------------
@@ -564,9 +586,9 @@ Where requests meet
    * - A reset in the middle of a ``meas_`` packet
      - ``meas_valid`` falls with the reset and the packet stays incomplete; the sink drops it when the next ``meas_first`` arrives
    * - ``meas_ready`` low across two dumps
-     - The second dump is not copied and is counted in the next dump packet
+     - The second dump is not copied and is counted in the lost dump count, which is copied with the next dump record and then cleared
    * - ``meas_ready`` low across two epoch ticks
-     - The second phase record is dropped and counted in the next phase packet
+     - The second phase record is dropped and counted in the dropped phase count, which is copied with the next phase record and then cleared
    * - Credits around reset
      - Both ends return to 16 credits and an empty FIFO on the same edge
    * - First cycle after reset

@@ -84,8 +84,8 @@ The partition's record sender takes complete records from its channels round rob
 
 The rules for a record that is still unsent are these.
 
-* Dump. An interval that ends while the dump record is unsent is not copied. The lost dump count grows and goes out in the next dump packet.
-* Phase. At each epoch tick a running channel captures the epoch number, the code phase (n and f) and the carrier phase c of the epoch's first sample, all in the same cycle. If the previous phase record is still unsent, the old record is kept and the new one is dropped. The dropped phase count grows and goes out in the next phase packet.
+* Dump. An interval that ends while the dump record is unsent is not copied. The lost dump count grows. The count is copied with the next dump record and then cleared.
+* Phase. At each epoch tick a running channel captures the epoch number, the code phase (n and f) and the carrier phase c of the epoch's first sample, all in the same cycle. If the previous phase record is still unsent, the old record is kept and the new one is dropped. The dropped phase count grows. The count is copied with the next phase record and then cleared.
 
 A packet therefore never mixes two dumps or two ticks, and every phase packet carries the epoch it belongs to.
 
@@ -183,7 +183,9 @@ The fastest case that the bench uses is D = 1 at a CODE_FREQ of 2^26, a dump eve
      - 81,840
 
 The load is 1.1% of the port (1.3% with five channels), and 0.35% with 1 ms epochs.
-The largest burst, a dump and a phase record from every channel at the same tick, is 240 words (300 with five channels), and it is sent in about as many cycles while ``meas_ready`` is high.
+The largest burst, a dump and a phase record from every channel at the same tick, is 240 words in 32 packets (300 words in 40 packets with five channels).
+While ``meas_ready`` is high, the merge sends one word per cycle and leaves one idle cycle between packets when the next packet is waiting, so the 240 words take 271 cycles on ``meas_``.
+A partition's sender also leaves one idle cycle between its packets, and more only while it waits for a credit or a record.
 Each partition's credit loop must take fewer than 16 cycles, so that 16 credits let a partition send one word per cycle when the merge serves it.
 
 Pipeline
@@ -679,7 +681,7 @@ All 20 streams of the port request their next word at the same carry into chip 0
 It fails when a word is not held two cycles before the first chip that reads it, when a late flag is set, or when a chip or packet differs from the reference model.
 
 The saturation run also holds ``meas_ready`` low across 17 dump intervals of channels 0 and 13 and requires the next dump packet of each to report exactly 16 lost dumps.
-Every run requires a channel enabled 300 or more samples before an epoch tick to start at that tick, and accepts that tick or the next one for an enable 32 to 299 samples before it. The rule is waived while a load of a table that the channel reads is accepted between the enable and the tick.
+With epochs of at least 300 samples, every run requires a channel enabled 300 or more samples before an epoch tick to start at that tick, and accepts that tick or the next one for an enable 32 to 299 samples before it. The rule is waived while a load of a table that the channel reads is accepted between the enable and the tick.
 Every run measures the feedthrough latency from the top's west port to its east port and fails above 5 cycles.
 
 The project's own make targets cover the floorplan and scan rules (``make check-floorplan``), the scan shift simulation through every chain (``make scan-sim``), the four-state reset simulation in Icarus (``make reset-sim``), the latency simulation (``make latency-sim``), flat timing of both levels (``make flat-timing``), placed timing (``make part-timing`` and ``make top-timing``) and the checks of CI (``make ci``).
