@@ -362,8 +362,8 @@ For a CODE_FREQ write, the next dump ends the first interval whose last sample i
 For a CARRIER_FREQ write, it ends the first interval whose last sample is presented in that cycle or later.
 
 On a stopped channel, the new value is used from the start.
-A channel that is enabled but has not started yet counts as stopped until the cycle in which its first sample is presented, so a write whose data word is accepted in that cycle or later waits for the channel's first dump.
-A CODE_FREQ data word must not be accepted in the cycle just before that first sample, because the channel's first step would then mix the old and the new value.
+A channel that is enabled but has not started yet uses a new CODE_FREQ from the start if the data word is accepted at least two cycles before the cycle in which the channel's first sample is presented, and a new CARRIER_FREQ if it is accepted at least one cycle before.
+A data word accepted later waits for the channel's first dump.
 At a partition's port every count in this section is the same, taken from the cycle in which the data word is presented there.
 
 The highest code rate is a CODE_FREQ of 2^26 (64 samples per chip, 1.25 times nominal).

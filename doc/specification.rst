@@ -103,7 +103,7 @@ Its enable is the OR of registered signals: the partition's reset register, the 
 The latch inside the gate cell holds the enable through the high phase of the clock, so the OR needs no register of its own.
 The gate is therefore open during reset, and a channel that is stopped during a read takes its response before the gate closes.
 
-A stopped channel stops correlating in the same cycle and discards its sums.
+A stopped channel stops correlating at the sample given in Perlis-CORR interface, Start and stop, and discards its sums.
 A read in flight completes, and a record already made is still sent.
 
 Highest code rate
