@@ -213,6 +213,8 @@ package corr_model_pkg;
     sample_source source;
     longint first_sample;
     longint next_sample;
+    longint stop_sample = -1;
+    longint last_correlated = 64'h7FFF_FFFF_FFFF_FFFF;
 
     bit beidou;
     int dump_chips;
@@ -312,11 +314,27 @@ package corr_model_pkg;
       sums[index] = sum;
     endfunction
 
-    // Record a frequency write accepted at sample
+    // Record a frequency write accepted at sample, as the first interval end that takes it.
+    // A CODE_FREQ write needs an interval end at least one sample later, a CARRIER_FREQ
+    // write takes the interval that ends with its own sample.
     function void write_frequency(longint sample, int address, bit [31:0] value);
-      write_samples.push_back(sample);
+      write_samples.push_back(address == CODE_FREQ ? sample + 1 : sample);
       write_addresses.push_back(address);
       write_values.push_back(value);
+    endfunction
+
+    // Stop on a CONTROL word accepted at sample. The last sample correlated is two before
+    // it, but the ticks up to that sample still capture their phase records.
+    function void stop(longint sample);
+      stop_sample = sample;
+      last_correlated = sample - 2;
+    endfunction
+
+    // Give the last sample of the interval that holds the next sample
+    function longint interval_end();
+      longint remaining = longint'(dump_chips - carries) << 32;
+      if (code_step == 0) return -1;
+      return next_sample + (remaining - longint'(fraction) + longint'(code_step) - 1) / longint'(code_step) - 1;
     endfunction
 
     function void end_period();
@@ -361,16 +379,18 @@ package corr_model_pkg;
         phases.push_back(record);
       end
 
-      // Correlate
-      accumulate(0, early, i_mix);
-      accumulate(1, early, q_mix);
-      accumulate(2, prompt, i_mix);
-      accumulate(3, prompt, q_mix);
-      accumulate(4, late, i_mix);
-      accumulate(5, late, q_mix);
-      accumulate(6, data, i_mix);
-      accumulate(7, data, q_mix);
-      count++;
+      // Correlate up to the last sample that a stop lets through
+      if (sample <= last_correlated) begin
+        accumulate(0, early, i_mix);
+        accumulate(1, early, q_mix);
+        accumulate(2, prompt, i_mix);
+        accumulate(3, prompt, q_mix);
+        accumulate(4, late, i_mix);
+        accumulate(5, late, q_mix);
+        accumulate(6, data, i_mix);
+        accumulate(7, data, q_mix);
+        count++;
+      end
 
       // Advance the NCOs
       carrier += carrier_step;
@@ -387,7 +407,7 @@ package corr_model_pkg;
       end
 
       // Dump after the last carry of the interval
-      if (carries == dump_chips) begin
+      if (carries == dump_chips && sample <= last_correlated) begin
         record_t record = new;
         record.kind = 1;
         record.sample = sample;
@@ -411,9 +431,9 @@ package corr_model_pkg;
       next_sample++;
     endfunction
 
-    // Process every sample before sample
+    // Process every sample before sample, and none past a stop
     function void advance_to(longint sample);
-      while (next_sample < sample) step();
+      while (next_sample < sample && (stop_sample < 0 || next_sample <= stop_sample)) step();
     endfunction
   endclass
 

@@ -226,7 +226,7 @@ module corr_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       foreach (sessions[c][k])
         if (sessions[c][k].generation == generation && sessions[c][k].stop_sample < 0)
-          sessions[c][k].stop_sample = sample + 1;
+          sessions[c][k].stop(sample + 1);
       enabled[c] = 1'b0;
       foreach (shadow[c][r]) shadow[c][r] = '0;
     end
@@ -358,7 +358,7 @@ module corr_tb;
         s.enable_sample = sample;
         sessions[index].push_back(s);
       end else if (enabled[index] && !data[0]) begin
-        sessions[index][$].stop_sample = sample;
+        sessions[index][$].stop(sample);
       end
       enabled[index] = data[0];
       shadow[index][CONTROL] = data;
@@ -524,7 +524,6 @@ module corr_tb;
     channel_session s;
     record_t expected;
     int skipped;
-    longint limit;
     bit [31:0] expected_header;
     string name;
 
@@ -575,10 +574,9 @@ module corr_tb;
                index, epoch, time_sample, time_sample - s.enable_sample);
     end
 
-    // Bring the model up to this cycle and skip the records that the design dropped
-    limit = sample + 1;
-    if (s.stop_sample >= 0 && s.stop_sample < limit) limit = s.stop_sample;
-    s.model.advance_to(limit);
+    // Bring the model up to the sample before this cycle's, because a stop accepted in the
+    // next cycle ends correlation there, and skip the records that the design dropped
+    s.model.advance_to(sample);
     skipped = 0;
     if (kind == 1) begin
       while (s.model.dumps.size() > 0 && s.model.dumps[0].sample < time_sample) begin
@@ -756,23 +754,22 @@ module corr_tb;
     end while (!done);
   endtask
 
-  // Every record older than drain samples must have been sent or counted as lost
+  // Every record older than drain samples must have been sent or counted as lost, also in a
+  // stopped span, whose last records are sent after the stop
   function automatic void check_drained(longint drain);
     for (int c = 0; c < CHANNELS; c++)
       foreach (sessions[c][k]) begin
         channel_session s = sessions[c][k];
-        longint limit = sample + 1;
         if (s.generation != generation) continue;
-        if (s.stop_sample >= 0 && s.stop_sample < limit) limit = s.stop_sample;
         if (s.model == null) begin
           if (s.stop_sample < 0 && sample - s.enable_sample > 2 * (epoch_period + 1) + 1000)
             fail($sformatf("channel %0d was enabled at sample %0d and never started", c, s.enable_sample));
           continue;
         end
-        s.model.advance_to(limit);
-        if (s.model.dumps.size() > 0 && s.model.dumps[0].sample < limit - drain)
+        s.model.advance_to(sample);
+        if (s.model.dumps.size() > 0 && s.model.dumps[0].sample < sample - drain)
           fail($sformatf("channel %0d: dump of sample %0d never arrived", c, s.model.dumps[0].sample));
-        if (s.model.phases.size() > 0 && s.model.phases[0].sample < limit - drain)
+        if (s.model.phases.size() > 0 && s.model.phases[0].sample < sample - drain)
           fail($sformatf("channel %0d: phase record of sample %0d never arrived", c, s.model.phases[0].sample));
       end
   endfunction
@@ -1445,10 +1442,22 @@ module corr_tb;
   // carry falls by 2^16 per chip and meets every value of its upper half within an interval.
   // Their insertion points lie 6,200 to 6,925 chips after a start chip below 2,976, more than
   // half a code period ahead.
+  // Channels 4 to 9 then take a stop or a frequency write whose data word is accepted next to
+  // the last sample L of their first interval. Code phases 10/64 of a chip apart place those
+  // interval ends about 10 samples apart, so the packets land in turn.
   task automatic run_disable();
+    localparam int CASES = 6;
     int epoch_samples = 4000;
     channel_setup_t setups[CHANNELS];
     longint first;
+    int case_addresses[CASES] = '{CONTROL, CONTROL, CODE_FREQ, CODE_FREQ, CARRIER_FREQ, CARRIER_FREQ};
+    int case_offsets[CASES] = '{1, 2, 0, -1, 0, -1};
+    string case_names[CASES] = '{"stop at L + 1", "stop at L + 2", "CODE_FREQ write at L", "CODE_FREQ write at L - 1",
+                                 "CARRIER_FREQ write at L", "CARRIER_FREQ write at L - 1"};
+    longint interval_ends[CASES];
+    longint targets[CASES];
+    longint previous;
+    longint restart;
     watchdog_cycles = 130000;
     bring_up(epoch_samples);
     wait_epoch_start(20);
@@ -1462,6 +1471,7 @@ module corr_tb;
         setups[c].pilot_p = setups[c].chip_start + 1 + 6200 + 50 * c;
         setups[c].data_p = setups[c].chip_start + 1 + 6225 + 50 * c;
       end
+      if (c >= 4 && c < 4 + CASES) setups[c].code_phase[31:26] = 6'(10 * (c - 4));
       configure_channel(c, setups[c]);
       enable_channel(c, setups[c]);
       send_idle(c);
@@ -1492,9 +1502,72 @@ module corr_tb;
     send_idle(40);
     for (int c = 0; c < 4; c++) start_channel(c, setups[c]);
     wait_cfg_done();
-    wait_dumps('1, 1);
+
+    // Write CARRIER_FREQ to channel 1 well before its start tick, so that it is used from the
+    // start, and to channel 2 in the cycle of the tick's sample, so that it waits for the
+    // first dump
+    restart = epochs.next_start(sample + 1);
+    send_packet(0, 1, CARRIER_FREQ, '{$urandom});
+    wait_sample(restart - 2);
+    send_packet(0, 2, CARRIER_FREQ, '{$urandom});
+    wait_cfg_done();
+
+    // Find the first interval end L of channels 4 to 9 from their models
+    for (int i = 0; i < CASES; i++) begin
+      channel_session s = current_session(4 + i);
+      s.model.advance_to(sample);
+      interval_ends[i] = s.model.interval_end();
+      targets[i] = interval_ends[i] + case_offsets[i];
+      $display("disable: channel %0d ends its first interval at sample %0d, %s", 4 + i, interval_ends[i], case_names[i]);
+    end
+
+    // Queue each packet two cycles ahead, so that its header and data word are accepted in
+    // the two cycles that follow. The later code phases end their intervals first.
+    previous = sample + 1;
+    for (int i = CASES - 1; i >= 0; i--) begin
+      int c = 4 + i;
+      if (targets[i] < previous + 2) begin
+        fail($sformatf("channel %0d: data word due at sample %0d, too close to the one before at %0d", c, targets[i],
+                       previous));
+        continue;
+      end
+      wait_sample(targets[i] - 2);
+      case (case_addresses[i])
+        CONTROL: disable_channel(c);
+        CODE_FREQ: send_packet(c / 4, c % 4, CODE_FREQ, '{setups[c].code_freq - 32'h0010_0000});
+        default: send_packet(c / 4, c % 4, CARRIER_FREQ, '{$urandom});
+      endcase
+      previous = targets[i];
+    end
+    wait_cfg_done();
+
+    // Check that every data word landed in its cycle
+    for (int i = 0; i < CASES; i++) begin
+      channel_session s = current_session(4 + i);
+      longint accepted = case_addresses[i] == CONTROL ? s.stop_sample : s.write_samples.size() > 0 ? s.write_samples[$] : -1;
+      if (accepted != targets[i])
+        fail($sformatf("channel %0d: %s accepted at sample %0d, due at %0d", 4 + i, case_names[i], accepted, targets[i]));
+    end
+
+    // Channel 4 stops before its first dump
+    wait_dumps(~16'h0010, 1);
     repeat (500) @(posedge clk);
     check_drained(400);
+    for (int c = 1; c < 3; c++) begin
+      channel_session s = current_session(c);
+      longint accepted = s.write_samples.size() > 0 ? s.write_samples[0] : -1;
+      $display("disable: channel %0d started at sample %0d, CARRIER_FREQ accepted at %0d", c, s.first_sample(), accepted);
+      if (s.first_sample() != restart || (c == 1 && (accepted < 0 || accepted >= restart - 1)) ||
+          (c == 2 && accepted != restart))
+        fail($sformatf("channel %0d: the CARRIER_FREQ write missed its place before the start at %0d", c, restart));
+    end
+    for (int i = 0; i < CASES; i++) begin
+      channel_session s = current_session(4 + i);
+      int phases = 0;
+      foreach (s.log_kinds[k]) if (s.log_kinds[k] == 2 && s.log_samples[k] > interval_ends[i]) phases++;
+      $display("disable: channel %0d, %s: %0d dumps, %0d phase packets after L checked", 4 + i, case_names[i],
+               s.dumps_seen, phases);
+    end
   endtask
 
   // ---------------------------------------------------------------

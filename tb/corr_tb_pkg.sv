@@ -78,13 +78,26 @@ package corr_tb_pkg;
     int log_lost[$];
     longint log_arrivals[$];
 
+    // A stop still gives the tick of its own sample a phase record
     function bit holds(longint sample);
-      return sample > enable_sample && (stop_sample < 0 || sample < stop_sample);
+      return sample > enable_sample && (stop_sample < 0 || sample <= stop_sample);
     endfunction
 
+    function void stop(longint sample);
+      stop_sample = sample;
+      if (model != null) model.stop(sample);
+    endfunction
+
+    // Use the frequency writes made before the first sample from the start, and hold the
+    // later ones for the first dump
     function void start(longint first_sample);
-      model = new(regs, gps, bds, sec, epochs, source, first_sample);
-      foreach (write_samples[i]) model.write_frequency(write_samples[i], write_addresses[i], write_values[i]);
+      channel_regs_t start_regs = regs;
+      foreach (write_samples[i])
+        if (write_samples[i] < first_sample) start_regs[write_addresses[i]] = write_values[i];
+      model = new(start_regs, gps, bds, sec, epochs, source, first_sample);
+      foreach (write_samples[i])
+        if (write_samples[i] >= first_sample) model.write_frequency(write_samples[i], write_addresses[i], write_values[i]);
+      if (stop_sample >= 0) model.stop(stop_sample);
     endfunction
 
     function longint first_sample();
