@@ -14,9 +14,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Hold scan_en high. It selects the chains and opens every channel clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load every port
 # The abstract script sets ::writing_abstract, and the clock port then gets no
 # driving cell, because the timing model would add that cell's delay to every
@@ -35,8 +32,11 @@ set outside [at_mean_arrival core]
 # Scan
 # The scan pins of the top are not registered, so the top's 12.5 ns at its
 # pins grows by up to 3 ns of wire to the partition pins (runs/rebudget.rst).
-set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -0.2 [get_ports {scan_in[*]}]
+# scan_en is left free and takes the same budget, because its change after the
+# last shift edge must reach the SCE pin of every scan flop and channel clock
+# gate before the capture edge.
+set_input_delay {*}$outside -max 20.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min -0.2 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -0.2 [get_ports {scan_out[*]}]
 

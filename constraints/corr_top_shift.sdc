@@ -58,9 +58,6 @@ set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay $sram_late $sram_cells
 set_timing_derate -early -cell_delay $sram_early $sram_cells
 
-# Hold scan_en high. It selects the chains and opens every channel clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load every port
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -83,8 +80,10 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to $synchronize
 set_false_path -hold -from [get_ports rst_n] -to $synchronizer
 
 # Scan
-set_input_delay {*}$outside -max 12.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+# scan_en is left free and takes the budget of the chains, because its change
+# after the last shift edge must reach every SCE pin before the capture edge.
+set_input_delay {*}$outside -max 12.5 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 12.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 

@@ -410,11 +410,12 @@ Modes and scan
      - 12.218 ns
      - Every functional path
    * - ``shift``
-     - 1
+     - 1 while the chains shift, timed as an input
      - 50 ns
-     - Scan chains and scan ports
+     - Scan chains and scan ports, and ``scan_en`` to every scan flop and channel clock gate (SCE)
 
 Scan uses muxed flops, and the clock gates are open in shift mode through SCE.
+The fall of ``scan_en`` after the last shift edge must reach every scan flop and clock gate before the capture edge, so the shift mode times ``scan_en`` as an input with the scan ports' budget instead of holding it at 1.
 Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), and the top logic has four of its own.
 The top brings all 20 chains to ``scan_in[19:0]`` and ``scan_out[19:0]`` (bit assignment in Perlis-CORR interface, Top ports).
 No chain crosses a partition boundary, and no chain ends on a synchronizer stage.
@@ -605,7 +606,7 @@ The top's port budgets are limits of the specification.
      - South
      - 5.5 ns output
      - 6.35 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
      - South
      - 12.5 ns, shift mode
      - 37.1 ns

@@ -546,9 +546,13 @@ set port_groups {
     "sec request" out {tbl_sec_req tbl_sec_addr}
     "sec read data" in {tbl_sec_rvalid tbl_sec_rdata}
     "reset" in {rst_n}
-    "scan in" in {scan_in scan_en}
+    "scan in" in {scan_in}
+    "scan enable" in {scan_en}
     "scan out" out {scan_out}
 }
+
+# Let case analysis hold scan_en in the func mode only, which that value defines
+set may_hold [expr {$mode eq "func" ? {scan_en} : {}}]
 
 # Port figures, from the first cell inside the instance
 # An input is measured at its loads inside the instance and an output at its
@@ -608,8 +612,12 @@ foreach instance $instances {
                 lappend cells $leaf
             }
 
-            # Leave out a port that case analysis holds, as scan_en
+            # Leave out a port that case analysis holds, where the mode allows it
             if {$held && ![llength $cells]} {
+                if {[regsub {\[[0-9]+\]$} $port ""] ni $may_hold} {
+                    fail "$instance/$port is held by case analysis in $mode mode, so it is not timed"
+                    continue
+                }
                 dict incr row constant
                 dict set held_ports $port 1
                 continue
@@ -675,7 +683,9 @@ foreach instance $instances {
         if {"max" ni $sides} {
             foreach key {setup_slack setup_outside setup_margin} { dict set row $key "" }
         }
-        lappend table $row
+
+        # Leave a group out of the table where case analysis holds all of it
+        if {[dict get $row constant] < [dict get $row ports]} { lappend table $row }
 
         # Judge the group and report its worst paths
         set label "$instance $group"

@@ -84,6 +84,11 @@ modes = ["shift"]
 output_ns = [-0.2, 20.0]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [-0.2, 20.0]
+
+[[timing.port]]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10

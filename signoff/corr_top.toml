@@ -79,6 +79,12 @@ name = ["cfg_ready", "meas_valid", "meas_first", "meas_data"]
 modes = ["shift"]
 output_ns = [0.0, 5.5]
 
+# scan_en takes the budget of the chains in the shift mode
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
