@@ -6,7 +6,7 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/corr_top/$(TOP_ECO_VARIANT)
 TOP_ECO_SPEF_DIR := $(TOP_WORK)/objects/sky130hd/corr_top/$(TOP_ECO_VARIANT)/parasitics
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 TOP_ECO_RUN = ECO_CLOCK_TRIM_DIR=$(TOP_ECO_RESULTS) \
-	ECO_SDC_FILE=$(TOP_SDC_FILE) \
+	ECO_SDC_FILE=$(TOP_SDC_FILE) ECO_SHIFT_SDC_FILE=$(TOP_PROJECT_DIR)/constraints/corr_top_shift.sdc \
 	ECO_TYPICAL_LIBS="$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib) $(TOP_PART_DIR)/corr_part_typical.lib" \
 	ECO_ROUTE_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_global_route.tcl \
 	ECO_PADDING_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_padding.tcl ECO_ANTENNA_HOOK=$(TOP_PROJECT_DIR)/flow/scripts/top_eco_antennas.tcl \
@@ -37,7 +37,7 @@ top-eco: | $(TOP_RESULTS)/6_final.odb
 	$(MAKE) $(TOP_ECO_RESULTS)/6_final.gds
 
 $(eval $(call stamp_rule,$(TOP_STAMPS)/$(TOP_ECO_VARIANT).sum,$(call stamp_files,$(TOP_SETTINGS) $(TOP_FLOW_DIR)/eco.mk \
-	$(TOP_SDC_FILE) $(addprefix $(TOP_HOOKS)/,eco.tcl top_eco_edits.tcl top_buffers.tcl top_global_route.tcl \
+	$(TOP_SDC_FILE) $(TOP_PROJECT_DIR)/constraints/corr_top_shift.sdc $(addprefix $(TOP_HOOKS)/,eco.tcl top_eco_edits.tcl top_buffers.tcl top_global_route.tcl \
 	top_padding.tcl top_clock_trim.tcl top_tree_roots.tcl top_eco_antennas.tcl)),threads $(TOP_THREADS) trim cells $(TOP_TRIM_CELLS)))
 
 # The ECO stage reads the partition's final views

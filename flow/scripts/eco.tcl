@@ -207,6 +207,21 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
+# Repair hold in the shift mode
+# The flow times only the functional mode, where case analysis holds scan_en,
+# so the paths from scan_en to the SCE pins of the scan flops and clock gates
+# are first timed here (-0.11 ns at ff after the clock tree of a CI build). The
+# shift SDC stands in for the functional one while hold is repaired, and the
+# functional one is read again after it.
+unset_case_analysis [get_ports scan_en]
+source $::env(ECO_SHIFT_SDC_FILE)
+read_eco_parasitics
+puts [format "ECO: shift mode, hold %.3f ns before repair" [worst_slack -min]]
+repair_timing -hold -hold_margin 0.05
+puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns after repair" [worst_slack -max] [worst_slack -min]]
+source $::env(ECO_SDC_FILE)
+read_eco_parasitics
+
 report_eco_figures "after repair, changed nets estimated"
 
 # Legalize new and resized cells only
