@@ -142,6 +142,7 @@ check-floorplan-cases: | $(PART_RESULTS)/3_place.odb
 		echo "Case $$(basename $$edit): expect a failure"; \
 		if CHECK_PLACED=$(CHECK_PLACED) CHECK_EDIT=$$edit $(CHECK_FLOORPLAN) > $(PART_LOGS)/case_$$(basename $$edit .tcl).log 2>&1; then \
 			echo "  not caught"; exit 1; fi; \
+		grep -q '^FAIL' $(PART_LOGS)/case_$$(basename $$edit .tcl).log || { echo "  failed before the rules"; exit 1; }; \
 		grep '^FAIL' $(PART_LOGS)/case_$$(basename $$edit .tcl).log | sed 's/^/  /'; \
 	done
 	@for settings in $(ROOT)/tests/cases/*.mk; do \
@@ -149,6 +150,7 @@ check-floorplan-cases: | $(PART_RESULTS)/3_place.odb
 		if CHECK_PLACED=$(CHECK_PLACED) CHECK_RESULTS=$(PART_RESULTS) CHECK_SETTINGS=$$settings \
 			openroad -no_splash -exit -threads 6 $(ROOT)/scripts/check_floorplan.tcl > $(PART_LOGS)/case_$$(basename $$settings .mk).log 2>&1; then \
 			echo "  not caught"; exit 1; fi; \
+		grep -q '^FAIL' $(PART_LOGS)/case_$$(basename $$settings .mk).log || { echo "  failed before the rules"; exit 1; }; \
 		grep '^FAIL' $(PART_LOGS)/case_$$(basename $$settings .mk).log | sed 's/^/  /'; \
 	done
 

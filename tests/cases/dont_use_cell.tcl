@@ -1,12 +1,17 @@
 # Dont-use cell
 
-# Swap one buffer for the probe cell that the platform bars
+# Swap the first buffer for the probe cell that the platform bars
 set block [ord::get_db_block]
 set probe [[ord::get_db] findMaster sky130_fd_sc_hd__probe_p_8]
+set swapped ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_8"} {
+    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
         $inst swapMaster $probe
-        puts "Case: [$inst getName] is now sky130_fd_sc_hd__probe_p_8"
+        set swapped [$inst getName]
+        puts "Case: $swapped is now sky130_fd_sc_hd__probe_p_8"
         break
     }
+}
+if {$swapped eq ""} {
+    error "Case: no buffer to swap"
 }
