@@ -164,3 +164,12 @@ foreach inst [$block getInsts] {
             [$inst getName] $name $distance]
     }
 }
+
+# Estimate every net again and read the extraction over it
+# The edits above are database calls, which the parasitics estimator does not
+# follow: with no trim buffer inserted ahead of them, the first repair after
+# them stopped with EST-0104 (run r13). The nets that the edits split keep
+# their extraction, with the moved loads left out, until the second pass
+# extracts the edited database.
+estimate_parasitics -placement
+read_eco_parasitics
