@@ -30,7 +30,10 @@ export NUM_CORES = 8
 export OR_SEED = 1
 
 # Floorplan
-export PART_UTILIZATION = 0.50
+# The channel and table port mends added 0.25% of cell area, which at 50%
+# gave a die of 1,046,300 um2 against the specification's goal of 1,040,000
+# (run r13), so the outline is sized at 50.5%.
+export PART_UTILIZATION = 0.505
 export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/part_floorplan.tcl
 export FOOTPRINT_TCL = $(HOOKS_DIR)/part_pins.tcl
 export FEEDTHROUGH_PIN_LAYER = met3

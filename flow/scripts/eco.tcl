@@ -201,6 +201,36 @@ if {$::env(ECO_EDITS) ne ""} {
 # within 15% of the extracted load on the source database.
 repair_design -slew_margin 15 -cap_margin 15
 
+# Upsize the drivers of constant nets that are near the slew limit
+# repair_design leaves a net whose value a tie cell holds, but sign-off still
+# times its slew: in run r13 a nor4_1 with one input tied high drove three
+# loads at 1.544 ns at ss, against its limit of 1.492 ns. Such a driver takes
+# the next drive strength of its cell while its output slew at the slow corner
+# is over 1.2 ns.
+set slow_scenes [list [sta::find_scene slow]]
+set upsized 0
+foreach pin [get_pins -hierarchical * -filter direction==output] {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} continue
+    set inst [$pin instance]
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || [string match *conb* [get_name $cell]]} continue
+    set slew [expr {max([[lindex [$pin vertices] 0] slew_scenes_string rise $slow_scenes max 0 4], \
+        [[lindex [$pin vertices] 0] slew_scenes_string fall $slow_scenes max 0 4])}]
+    if {$slew <= 1.2} continue
+    if {![regexp {^(.*_)(\d+)$} [get_name $cell] -> family size]} continue
+    set bigger ""
+    foreach candidate {2 4 8 12 16} {
+        if {$candidate <= $size} continue
+        set found [get_lib_cells -quiet */$family$candidate]
+        if {[llength $found]} { set bigger [lindex $found 0]; break }
+    }
+    if {$bigger eq ""} continue
+    puts [format "ECO: %s drives a constant net at %.3f ns, now %s" [get_full_name $inst] $slew [get_name $bigger]]
+    replace_cell [get_full_name $inst] [get_name $bigger]
+    incr upsized
+}
+puts "ECO: $upsized drivers of constant nets upsized"
+
 # Repair setup and hold at both corners
 # The margin covers the estimate of the changed nets. After this ECO the
 # session read setup 45 ps and hold 2 ps better than sign-off did.
@@ -208,11 +238,15 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
 # Repair hold in the shift mode
-# The flow times only the functional mode, where case analysis holds scan_en,
+# The flow times only the functional mode, where scan_en has no input delay,
 # so the paths from scan_en to the SCE pins of the scan flops and clock gates
 # are first timed here (-0.11 ns at ff after the clock tree of a CI build). The
 # shift SDC stands in for the functional one while hold is repaired, and the
-# functional one is read again after it.
+# functional one is read again after it. The flow's functional SDC leaves
+# scan_en free, and the shift mode's delay on it cannot be unset, so scan_en
+# is then held at 0 as in sign-off's functional mode. Otherwise every later
+# report and the written SDC time scan_en at the functional period (-33.57 ns
+# in the partition's final report of run r13). No repair follows.
 unset_case_analysis [get_ports scan_en]
 source $::env(ECO_SHIFT_SDC_FILE)
 read_eco_parasitics
@@ -220,6 +254,7 @@ puts [format "ECO: shift mode, hold %.3f ns before repair" [worst_slack -min]]
 repair_timing -hold -hold_margin 0.05
 puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns after repair" [worst_slack -max] [worst_slack -min]]
 source $::env(ECO_SDC_FILE)
+set_case_analysis 0 [get_ports scan_en]
 read_eco_parasitics
 
 report_eco_figures "after repair, changed nets estimated"
