@@ -38,7 +38,7 @@ lib = { slow = "$part_dir/corr_part_slow.lib", typical = "$part_dir/corr_part_ty
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pin; asserted at once, released through the two-stage synchronizer"
 
 # Scan ports carry no data in the functional mode. Their budget leaves the
