@@ -112,7 +112,7 @@ Its pins lie on the die edges as below, read from its hand-off LEF.
    * - West and east
      - met5
      - ``VDD``, ``VSS``
-     - both ends of every met5 strap
+     - the last 1.6 um of every met5 strap at the die edge, both ends
 
 Power
 -----
@@ -122,7 +122,8 @@ The top joins them from its own met5 straps, which run east to west across the w
 Feed the top at both ends of every met5 strap, from the chip's core ring at the west and east edges.
 
 The 3% static IR drop limit is split into 1.0% inside a partition and 2.0% at the top, because the drops add.
-Sign-off measured 0.0105% in the partition and 0.0387% at the top (run ``r12``), with 5 mW for each SRAM.
+Sign-off measured 0.0097% in the partition and 0.611% at the top with the straps fed at their two ends only (run ``r13``), with 5 mW for each SRAM.
+The strap ends are the top's only supply pins, so a grid that feeds the straps anywhere else is not covered by that figure.
 
 Clock
 -----

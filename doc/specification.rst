@@ -499,7 +499,7 @@ Power grid
 
 The partition has met1 rails and met4 straps, and its power pins are its met4 straps.
 The top has met4 straps over its own logic and met5 straps across the whole die, joined to the partitions' met4 pins and to the SRAMs' met4 rings.
-Each met5 strap is fed at both ends, as from the chip's core ring.
+Each met5 strap is fed at both ends, as from the chip's core ring, and the top's supply pins are only the last 1.6 um of each strap at the west and east die edges, so that the static IR analysis feeds the grid as the chip does.
 
 The static IR drop limit of 3% is split 1.0% inside the partition and 2.0% at the top (18 mV and 36 mV at 1.8 V), because the drops of the two levels add.
 Each SRAM is taken at 5 mW.
