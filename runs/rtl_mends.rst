@@ -50,3 +50,89 @@ The partition's route took 2 h 17 min on 8 threads, the top's about 2 h 35 min o
 Detailed routing of the partition ended with no violation after diode rounds of 1,307, 234, 31 and 2 diodes.
 The partition's ECO stage found the shift-mode hold at -0.048 ns before its repair and +0.108 ns after it (two hold buffers), and ended with 0 antenna violations after two rounds.
 The top's ECO stage chose no trim buffer and ended both passes with 0 antenna violations.
+
+Judgement
+~~~~~~~~~
+
+Both sign-off runs were made in the run's checkout, the partition's at 3e1bc80 and the top's at 3e1bc80 with the top's views of bb3ee54, each with the hand-off views of this build committed first (``signoff run --only rebuilt``: 10 of 10 items on each level).
+
+.. code-block:: text
+
+   SIGNOFF FAIL corr_part (not signed off): 26 passed; failed: mutants, electrical, goals
+   fail die_area_um2: 1.0463e+06 (at most 1.04e+06)
+   fail slew/func/ss_100C_1v60: 4 pins over; worst g_channel[2].u_channel/u_pilot/u_setup/_528_/Y 1.544 ns (at most 1.492)
+   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL corr_top (not signed off): 27 passed; failed: crossings, electrical, levels, goals
+   fail unlisted/shift: 2 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.sync_stage[1] (core)
+   fail slew/func/ss_100C_1v60: 1 pins over; worst u_gps_b/u_sram/wmask0[3] 0.04014 ns (at most 0.04)
+   fail die_area_um2: 7.013e+06 (at most 6.98e+06)
+
+The die goals were missed because the outline follows the synthesized area at 50% and the mends added 0.25% of cells.
+The partition's slew miss is a nor4_1 with one input tied high: its output is constant, so repair leaves it, while sign-off still times its slew.
+The reset crossing into the synchronizer had been listed for the functional mode only; with scan_en free in the shift mode sign-off found it there too, and it is now listed for both modes (``--only crossings`` passes on this build).
+The top's static IR drop with the straps fed at their two ends is 0.611% (10.99 mV), against 0.0387% with every strap a supply pin in run ``r12``.
+
+Flat timing (``make signoff-flat``) passed in the functional mode at ss and ff and in the shift mode at ff, and failed in the shift mode at ss on the new scan enable group:
+
+.. code-block:: text
+
+   FAIL u_part0 scan enable setup: outside part 28.086 ns against the budget 20.000 ns
+   FAIL u_part2 scan enable setup: outside part 27.987 ns against the budget 20.000 ns
+   FAIL u_part3 scan enable setup: outside part 33.346 ns against the budget 20.000 ns
+
+The top carries scan_en from its pin through a hold buffer and a chain of placement buffers of about 0.9 ns each, because neither its flow nor its sign-off times that path: the partition's timing views, written with scan_en held at 0, have no arc on it.
+The scan shift simulation of both levels, the floorplan rules, the reset, latency, rate and stop simulations passed on this build and checkout.
+
+.. list-table:: Run r12 (before the mends) and run r13
+   :header-rows: 1
+
+   * - Figure
+     - ``r12``
+     - ``r13``
+   * - Partition cells at synthesis
+     - 40,898
+     - 41,373
+   * - Partition die (goal 1,040,000 um2)
+     - 1,039,747 um2
+     - 1,046,283 um2
+   * - Partition setup at ss, hold at ff
+     - +0.179 ns, +0.075 ns
+     - +0.079 ns, +0.111 ns
+   * - Partition shift-mode setup at ss (scan_en timed in r13 only)
+     - not timed
+     - +3.458 ns
+   * - Top die (goal 6,980,000 um2)
+     - 6,977,207 um2
+     - 7,013,024 um2
+   * - Top setup at ss, hold at ff
+     - +2.066 ns, +0.066 ns
+     - +1.926 ns, +0.064 ns
+   * - Top static IR drop
+     - 0.0387% (every strap a pin)
+     - 0.611% (strap ends only)
+   * - Port skew at the top
+     - 0.445 ns
+     - 0.377 ns
+   * - Flat setup at ss, functional mode
+     - +0.255 ns
+     - +1.144 ns
+   * - Flat shift mode at ss, scan enable
+     - not timed
+     - -9.965 ns (u_part3)
+   * - Partition registers against the top mean, ss
+     - +0.015 to +0.102 ns
+     - -0.109 to -0.078 ns
+   * - Tree nets on met1 and met2 at the top
+     - 7.7%, 10.2%
+     - 6.6%, 9.1%
+
+.. image:: corr_top_routed.png
+   :width: 600
+   :alt: Routed top of run r13
+
+What follows
+~~~~~~~~~~~~
+
+Commit 8627b10 sizes the partition's outline at 50.5%, upsizes in the ECO stage every driver of a constant net whose slew at ss is over 1.2 ns (on this partition: ten drivers, no pin left over the limit) and holds scan_en at 0 after the ECO's shift-mode step, whose later reports and written SDC in this run timed scan_en at the functional period (-33.57 ns in the partition's final report; no repair follows that step, so the databases are not changed by it).
+The scan_en paths at the top need the partition's views written with scan_en free and a setup repair in the ECO's shift-mode step.
+Not done in this run: ``make signoff`` in one piece, ``make handoff-readback`` of the top (the partition's read-back passed).

@@ -349,3 +349,13 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 207,724 (top), 565,619 (partition)
      - :doc:`top_route`
+   * - ``corr_part`` and ``corr_top`` ``r13``, the mended RTL, ``make signoff-build`` from an empty build folder
+     - 881e0c1, pulled to 844ad74 and b296160 before the stages they change; judged at 3e1bc80
+     - sign-off: SIGNOFF FAIL on both levels (die goals, partition slew and mutants, one SRAM mask pin, levels, an unlisted shift-mode crossing); flat timing fails on scan_en in the shift mode at ss
+     - +1.926 (top), +0.079 (partition)
+     - 0
+     - +0.064 (top), +0.111 (partition)
+     - 0
+     - 0
+     - 209,737 (top), 568,304 (partition)
+     - :doc:`rtl_mends`
