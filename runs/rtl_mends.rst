@@ -135,4 +135,5 @@ What follows
 
 Commit 8627b10 sizes the partition's outline at 50.5%, upsizes in the ECO stage every driver of a constant net whose slew at ss is over 1.2 ns (on this partition: ten drivers, no pin left over the limit) and holds scan_en at 0 after the ECO's shift-mode step, whose later reports and written SDC in this run timed scan_en at the functional period (-33.57 ns in the partition's final report; no repair follows that step, so the databases are not changed by it).
 The scan_en paths at the top need the partition's views written with scan_en free and a setup repair in the ECO's shift-mode step.
-Not done in this run: ``make signoff`` in one piece, ``make handoff-readback`` of the top (the partition's read-back passed).
+``make handoff-readback`` on this build's views passed at both levels, the top's setup at ss on its hand-off files equal to sign-off's (+1.926 ns), which had differed by 0.271 ns in run ``r12``.
+Not done in this run: ``make signoff`` in one piece.
