@@ -43,4 +43,5 @@ The hand-off SDC at ss counts the top's port delays from ``u_cfg_router/part_cfg
 Sign-off's worst func path at ss runs from ``u_part3/clk`` through the partition's ``scan_out[2]`` to the top's ``scan_out[14]`` (+2.066 ns), and the partition's hand-off Liberty at ss gives the arc from ``clk`` to ``scan_out[2]`` 0.259 ns more than the final abstract that the top's sign-off reads (5.237 against 4.978 ns at the smallest load; both views come from the same database, each written in a session of its own).
 Flat timing of the same build puts that path's arrival at ``scan_out[14]`` at 11.910 ns against 11.622 ns in sign-off, so the hand-off view is within about 0.03 ns of flat timing, and the final abstract that the top's sign-off reads is about 0.29 ns short on this arc; flat timing of the bank passes (setup +0.255 ns at ss).
 The final abstract is timed on the flow's own extraction of the partition (``6_final.spef`` of its ECO stage), while the hand-off views are timed on the kit's extraction rules with the kit's via resistances, as sign-off extracts; writing the abstract from the kit's extraction is the fix to try, and it changes the top's ECO inputs.
-It stays open (signoff/pending, handoff_readback_top).
+The final abstract is now extracted for each corner with the kit's rules, as the hand-off views are (commit 21efd2a).
+On the views of run ``r13`` (runs/rtl_mends.rst) ``make handoff-readback`` passed at both levels, the top's func setup at ss on its hand-off files equal to sign-off's (+1.926 ns).
