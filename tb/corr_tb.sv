@@ -1445,6 +1445,9 @@ module corr_tb;
   // Channels 4 to 9 then take a stop or a frequency write whose data word is accepted next to
   // the last sample L of their first interval. Code phases 10/64 of a chip apart place those
   // interval ends about 10 samples apart, so the packets land in turn.
+  // Channels 10 and 11 take a CODE_FREQ write while they wait for their start tick S, with
+  // the data word accepted at S - 1 and S - 2. Both halves of the step change, so a first
+  // step that adds one half of each value shows in the phase records.
   task automatic run_disable();
     localparam int CASES = 6;
     int epoch_samples = 4000;
@@ -1458,6 +1461,8 @@ module corr_tb;
     longint targets[CASES];
     longint previous;
     longint restart;
+    longint start_tick;
+    bit [31:0] new_rates[2];
     watchdog_cycles = 130000;
     bring_up(epoch_samples);
     wait_epoch_start(20);
@@ -1482,6 +1487,14 @@ module corr_tb;
     wait_epoch_start(epoch_samples - 40);
     for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
     wait_cfg_done();
+    for (int i = 0; i < 2; i++) new_rates[i] = setups[10 + i].code_freq - 32'h0001_1234;
+
+    // Write CODE_FREQ to channel 10 one sample before its start tick, so that it waits for
+    // the first dump. The enables came too late for the tick after them.
+    start_tick = epochs.next_start(epochs.next_start(current_session(10).enable_sample + 1) + 1);
+    wait_sample(start_tick - 3);
+    send_packet(2, 2, CODE_FREQ, '{new_rates[0]});
+    wait_cfg_done();
     wait_started('1);
     for (int c = 0; c < CHANNELS; c++)
       $display("disable: channel %0d enabled %0d samples before a tick", c,
@@ -1499,15 +1512,20 @@ module corr_tb;
       disable_channel(c);
       send_idle(3 * c);
     end
+    disable_channel(11);
     send_idle(40);
     for (int c = 0; c < 4; c++) start_channel(c, setups[c]);
+    start_channel(11, setups[11]);
     wait_cfg_done();
 
     // Write CARRIER_FREQ to channel 1 well before its start tick, so that it is used from the
     // start, and to channel 2 in the cycle of the tick's sample, so that it waits for the
-    // first dump
+    // first dump. Write CODE_FREQ to channel 11 two samples before the tick, so that it is
+    // used from the start.
     restart = epochs.next_start(sample + 1);
     send_packet(0, 1, CARRIER_FREQ, '{$urandom});
+    wait_sample(restart - 4);
+    send_packet(2, 3, CODE_FREQ, '{new_rates[1]});
     wait_sample(restart - 2);
     send_packet(0, 2, CARRIER_FREQ, '{$urandom});
     wait_cfg_done();
@@ -1560,6 +1578,24 @@ module corr_tb;
       if (s.first_sample() != restart || (c == 1 && (accepted < 0 || accepted >= restart - 1)) ||
           (c == 2 && accepted != restart))
         fail($sformatf("channel %0d: the CARRIER_FREQ write missed its place before the start at %0d", c, restart));
+    end
+
+    // Count the phase records that follow a step with the new CODE_FREQ, which channel 10
+    // takes after the first sample of its second interval
+    for (int i = 0; i < 2; i++) begin
+      int c = 10 + i;
+      channel_session s = current_session(c);
+      longint tick = i == 0 ? start_tick : restart;
+      longint accepted = s.write_samples.size() > 0 ? s.write_samples[0] : -1;
+      longint stepped = i == 1 ? s.first_sample() : s.dump_ends[0] + 1;
+      int phases = 0;
+      foreach (s.log_kinds[k]) if (s.log_kinds[k] == 2 && s.log_samples[k] > stepped) phases++;
+      $display("disable: channel %0d started at sample %0d, CODE_FREQ accepted at %0d, %0d phase packets after its use",
+               c, s.first_sample(), accepted, phases);
+      if (s.first_sample() != tick || accepted != tick - 1 - i)
+        fail($sformatf("channel %0d: CODE_FREQ accepted at sample %0d, due at %0d before the start at %0d", c, accepted,
+                       tick - 1 - i, tick));
+      if (phases == 0) fail($sformatf("channel %0d: no phase packet checked after a step with the new CODE_FREQ", c));
     end
     for (int i = 0; i < CASES; i++) begin
       channel_session s = current_session(4 + i);

@@ -88,15 +88,19 @@ package corr_tb_pkg;
       if (model != null) model.stop(sample);
     endfunction
 
-    // Use the frequency writes made before the first sample from the start, and hold the
-    // later ones for the first dump
+    // Use a CODE_FREQ write accepted two or more samples before the first sample, and a
+    // CARRIER_FREQ write one or more, from the start. Hold the later ones for the first dump.
+    function bit used_from_start(int index, longint first_sample);
+      return write_samples[index] <= first_sample - (write_addresses[index] == CODE_FREQ ? 2 : 1);
+    endfunction
+
     function void start(longint first_sample);
       channel_regs_t start_regs = regs;
       foreach (write_samples[i])
-        if (write_samples[i] < first_sample) start_regs[write_addresses[i]] = write_values[i];
+        if (used_from_start(i, first_sample)) start_regs[write_addresses[i]] = write_values[i];
       model = new(start_regs, gps, bds, sec, epochs, source, first_sample);
       foreach (write_samples[i])
-        if (write_samples[i] >= first_sample) model.write_frequency(write_samples[i], write_addresses[i], write_values[i]);
+        if (!used_from_start(i, first_sample)) model.write_frequency(write_samples[i], write_addresses[i], write_values[i]);
       if (stop_sample >= 0) model.stop(stop_sample);
     endfunction
 
