@@ -1446,8 +1446,10 @@ module corr_tb;
   // the last sample L of their first interval. Code phases 10/64 of a chip apart place those
   // interval ends about 10 samples apart, so the packets land in turn.
   // Channels 10 and 11 take a CODE_FREQ write while they wait for their start tick S, with
-  // the data word accepted at S - 1 and S - 2. Both halves of the step change, so a first
-  // step that adds one half of each value shows in the phase records.
+  // the data word accepted at S - 1 and S - 2. Channels 12 to 14 are restarted at the three
+  // ticks after channel 11 and take the S - 2 write as well, so that it meets every channel
+  // position of a partition. Both halves of the step change, so a first step that adds one
+  // half of each value shows in the phase records.
   task automatic run_disable();
     localparam int CASES = 6;
     int epoch_samples = 4000;
@@ -1462,7 +1464,8 @@ module corr_tb;
     longint previous;
     longint restart;
     longint start_tick;
-    bit [31:0] new_rates[2];
+    longint code_ticks[10:14];
+    bit [31:0] new_rates[10:14];
     watchdog_cycles = 130000;
     bring_up(epoch_samples);
     wait_epoch_start(20);
@@ -1487,13 +1490,13 @@ module corr_tb;
     wait_epoch_start(epoch_samples - 40);
     for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
     wait_cfg_done();
-    for (int i = 0; i < 2; i++) new_rates[i] = setups[10 + i].code_freq - 32'h0001_1234;
+    for (int c = 10; c <= 14; c++) new_rates[c] = setups[c].code_freq - 32'h0001_1234;
 
     // Write CODE_FREQ to channel 10 one sample before its start tick, so that it waits for
     // the first dump. The enables came too late for the tick after them.
     start_tick = epochs.next_start(epochs.next_start(current_session(10).enable_sample + 1) + 1);
     wait_sample(start_tick - 3);
-    send_packet(2, 2, CODE_FREQ, '{new_rates[0]});
+    send_packet(2, 2, CODE_FREQ, '{new_rates[10]});
     wait_cfg_done();
     wait_started('1);
     for (int c = 0; c < CHANNELS; c++)
@@ -1525,10 +1528,26 @@ module corr_tb;
     restart = epochs.next_start(sample + 1);
     send_packet(0, 1, CARRIER_FREQ, '{$urandom});
     wait_sample(restart - 4);
-    send_packet(2, 3, CODE_FREQ, '{new_rates[1]});
+    send_packet(2, 3, CODE_FREQ, '{new_rates[11]});
     wait_sample(restart - 2);
     send_packet(0, 2, CARRIER_FREQ, '{$urandom});
     wait_cfg_done();
+    code_ticks[10] = start_tick;
+    code_ticks[11] = restart;
+
+    // Restart channels 12 to 14 one tick apart, each with a CODE_FREQ write two samples
+    // before its tick
+    for (int c = 12; c <= 14; c++) begin
+      disable_channel(c);
+      send_idle(40);
+      start_channel(c, setups[c]);
+      wait_cfg_done();
+      code_ticks[c] = epochs.next_start(sample + 1);
+      wait_sample(code_ticks[c] - 4);
+      send_packet(3, c % 4, CODE_FREQ, '{new_rates[c]});
+      wait_cfg_done();
+      $display("disable: channel %0d restarted for the tick at sample %0d", c, code_ticks[c]);
+    end
 
     // Find the first interval end L of channels 4 to 9 from their models
     for (int i = 0; i < CASES; i++) begin
@@ -1582,19 +1601,19 @@ module corr_tb;
 
     // Count the phase records that follow a step with the new CODE_FREQ, which channel 10
     // takes after the first sample of its second interval
-    for (int i = 0; i < 2; i++) begin
-      int c = 10 + i;
+    for (int c = 10; c <= 14; c++) begin
       channel_session s = current_session(c);
-      longint tick = i == 0 ? start_tick : restart;
+      longint tick = code_ticks[c];
+      longint due = c == 10 ? tick - 1 : tick - 2;
       longint accepted = s.write_samples.size() > 0 ? s.write_samples[0] : -1;
-      longint stepped = i == 1 ? s.first_sample() : s.dump_ends[0] + 1;
+      longint stepped = c == 10 ? s.dump_ends[0] + 1 : s.first_sample();
       int phases = 0;
       foreach (s.log_kinds[k]) if (s.log_kinds[k] == 2 && s.log_samples[k] > stepped) phases++;
       $display("disable: channel %0d started at sample %0d, CODE_FREQ accepted at %0d, %0d phase packets after its use",
                c, s.first_sample(), accepted, phases);
-      if (s.first_sample() != tick || accepted != tick - 1 - i)
+      if (s.first_sample() != tick || accepted != due)
         fail($sformatf("channel %0d: CODE_FREQ accepted at sample %0d, due at %0d before the start at %0d", c, accepted,
-                       tick - 1 - i, tick));
+                       due, tick));
       if (phases == 0) fail($sformatf("channel %0d: no phase packet checked after a step with the new CODE_FREQ", c));
     end
     for (int i = 0; i < CASES; i++) begin
