@@ -67,6 +67,7 @@ Both sign-off runs were made in the run's checkout, the partition's at 3e1bc80 a
    fail slew/func/ss_100C_1v60: 1 pins over; worst u_gps_b/u_sram/wmask0[3] 0.04014 ns (at most 0.04)
    fail die_area_um2: 7.013e+06 (at most 6.98e+06)
 
+The partition's mutants 22 and 104 (hold_write in g_channel[0] and g_channel[1]) survived because the bench's new start case ran at one channel position; with the case at every position (4f03542) ``signoff run --only mutants`` on this partition gives 25 of 30 in the all draw and 19 of 20 in the control draw.
 The die goals were missed because the outline follows the synthesized area at 50% and the mends added 0.25% of cells.
 The partition's slew miss is a nor4_1 with one input tied high: its output is constant, so repair leaves it, while sign-off still times its slew.
 The reset crossing into the synchronizer had been listed for the functional mode only; with scan_en free in the shift mode sign-off found it there too, and it is now listed for both modes (``--only crossings`` passes on this build).
