@@ -33,7 +33,7 @@ export OR_SEED = 1
 # The channel and table port mends added 0.25% of cell area, which at 50%
 # gave a die of 1,046,300 um2 against the specification's goal of 1,040,000
 # (run r13), so the outline is sized at 50.5%.
-export PART_UTILIZATION = 0.505
+export PART_UTILIZATION = 0.504
 export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/part_floorplan.tcl
 export FOOTPRINT_TCL = $(HOOKS_DIR)/part_pins.tcl
 export FEEDTHROUGH_PIN_LAYER = met3
@@ -44,6 +44,7 @@ export MAX_ROUTING_LAYER = met4
 
 # Placement
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/part_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
