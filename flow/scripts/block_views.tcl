@@ -220,7 +220,11 @@ if {"sdc" in $views} {
 
 # Write the timing model
 # The model would otherwise count the source latency into every arc.
+# The SDC holds scan_en at 0, which would leave its pin without arcs, so the
+# model is written with scan_en free: it then carries scan_en's setup and hold
+# to the SCE pins for the integrator's shift mode, and no other arc changes.
 if {"liberty" in $views} {
+    unset_case_analysis [get_ports scan_en]
     set_clock_latency -source 0 [all_clocks]
     set liberty $out/${design}_$corner.lib
     write_timing_model -library_name ${design}_$corner $liberty

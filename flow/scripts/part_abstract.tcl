@@ -22,6 +22,13 @@ set ::clock_tree_built 1
 set ::writing_abstract 1
 read_sdc $::env(ABSTRACT_SDC)
 
+# Leave scan_en free in the model
+# The functional SDC holds it at 0, which would leave the model's scan_en pin
+# without arcs, and the top's shift mode could then not time scan_en into the
+# partition. Free, it gets setup and hold arcs from its tree to the SCE pins;
+# no other arc of the model changes (tried on run r13's final partition).
+unset_case_analysis [get_ports scan_en]
+
 # Write the abstract LEF before extraction, which drops the router's patches
 file mkdir $::env(ABSTRACT_DIR)
 if {$corner eq "slow"} {
