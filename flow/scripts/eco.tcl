@@ -237,22 +237,53 @@ puts "ECO: $upsized drivers of constant nets upsized"
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
-# Repair hold in the shift mode
+# Repair setup and hold in the shift mode
 # The flow times only the functional mode, where scan_en has no input delay,
 # so the paths from scan_en to the SCE pins of the scan flops and clock gates
-# are first timed here (-0.11 ns at ff after the clock tree of a CI build). The
-# shift SDC stands in for the functional one while hold is repaired, and the
-# functional one is read again after it. The flow's functional SDC leaves
-# scan_en free, and the shift mode's delay on it cannot be unset, so scan_en
-# is then held at 0 as in sign-off's functional mode. Otherwise every later
-# report and the written SDC time scan_en at the functional period (-33.57 ns
-# in the partition's final report of run r13). No repair follows.
+# are first timed here (hold -0.11 ns at ff after the clock tree of a CI
+# build). The shift SDC stands in for the functional one while they are
+# repaired, and the functional one is read again after it. The flow's
+# functional SDC leaves scan_en free, and the shift mode's delay on it cannot
+# be unset, so scan_en is then held at 0 as in sign-off's functional mode.
+# Otherwise every later report and the written SDC time scan_en at the
+# functional period (-33.57 ns in the partition's final report of run r13).
+# No repair follows.
 unset_case_analysis [get_ports scan_en]
 source $::env(ECO_SHIFT_SDC_FILE)
+
+# Hold scan_en at each partition pin to the partition's budget
+# The partition's timing view takes scan_en's setup from its own tree, so the
+# top's shift mode alone leaves the top's part of the path the whole period
+# less that tree; the specification gives the top 20.0 ns from the clock edge
+# to the partition pin. The repair therefore takes a maximum delay of 19.5 ns
+# (0.5 ns for the estimate of the changed nets) from the scan_en port, whose
+# 12.5 ns input delay it counts, to each partition's scan_en pin. The limit is
+# a repair target only: it is removed before the functional SDC is read again,
+# and sign-off and the flat timing check the budget themselves.
+set part_scan_pins {}
+foreach pin [get_pins -quiet -hierarchical */scan_en] {
+    set cell [[$pin instance] liberty_cell]
+    if {$cell ne "NULL" && [get_name $cell] eq "corr_part"} { lappend part_scan_pins $pin }
+}
+if {[llength $part_scan_pins]} {
+    set_max_delay 19.5 -from [get_ports scan_en] -to $part_scan_pins
+    puts "ECO: shift mode, scan_en to [llength $part_scan_pins] partition pins held to 19.5 ns"
+}
 read_eco_parasitics
-puts [format "ECO: shift mode, hold %.3f ns before repair" [worst_slack -min]]
+puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns after repair" [worst_slack -max] [worst_slack -min]]
+if {[llength $part_scan_pins]} {
+    foreach pin $part_scan_pins {
+        set path [find_timing_paths -to $pin -path_delay max]
+        if {[llength $path]} {
+            puts [format "ECO: shift mode, scan_en at %s, slack %.3f ns to 19.5 ns" [get_full_name $pin] \
+                [get_property $path slack]]
+        }
+    }
+    unset_path_exceptions -from [get_ports scan_en] -to $part_scan_pins
+}
 source $::env(ECO_SDC_FILE)
 set_case_analysis 0 [get_ports scan_en]
 read_eco_parasitics

@@ -165,6 +165,53 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Feed each partition's scan_en pin from the port's input buffer
+# The flow holds scan_en constant, so placement repair built its net as one
+# fanout tree for slew only, and in run r13 the partitions' pins hung 20 to 25
+# buffers deep (buf_6 cells with about 40 loads each): scan_en reached them
+# 28.0 to 33.3 ns after the clock edge at ss, against the specification's
+# budget of 20.0 ns. Each partition pin is taken off that tree and given a
+# buf_8 of its own beside the input buffer, whose long wire the repair below
+# buffers for slew.
+proc scan_en_root {} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm scan_en]
+    if {$bterm eq "NULL"} { error "top_eco: no scan_en port" }
+    set net [$bterm getNet]
+    # Step through the single-load buffers and delay cells behind the port
+    while 1 {
+        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} break
+        set output ""
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+        if {$output eq "" || [$output getNet] eq "NULL"} break
+        set net [$output getNet]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { error "top_eco: scan_en has no input buffer" }
+    return [list $net $driver]
+}
+lassign [scan_en_root] scan_root scan_driver
+set box [$scan_driver getBBox]
+set scan_x [expr {[$box xCenter] / $micron}]
+set scan_y [expr {[$box yCenter] / $micron}]
+set fed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "corr_part"} continue
+    set pin [$inst findITerm scan_en]
+    incr fed
+    if {[$pin getNet] eq $scan_root} continue
+    $pin disconnect
+    $pin connect $scan_root
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list [$inst getName]/scan_en] \
+        -location [list $scan_x $scan_y] -buffer_name scanen_eco -net_name scanen_eco_net]
+    puts "top_eco: [$inst getName]/scan_en fed by [get_full_name $buffer] from [$scan_driver getName]"
+}
+if {$fed != 4} { error "top_eco: $fed partition scan_en pins fed, 4 expected" }
+
 # Estimate every net again and read the extraction over it
 # The edits above are database calls, which the parasitics estimator does not
 # follow: with no trim buffer inserted ahead of them, the first repair after
