@@ -83,15 +83,21 @@ proc sram_driver_place {inst site} {
 }
 
 # Insert the chain at every address and mask pin
-set chains 0
-set held {}
+# The last inverters take their sites first, for all pins, then the middle
+# ones and then the buffers. Placed chain by chain, the middle and first
+# stages of a pin's neighbours took the rows next to the pins, and in run r13
+# the last inverter of u_gps_b/u_sram/wmask0[3] sat 16.5 um below its pin,
+# which left the pin at 0.04014 ns at ss against the limit of 0.04 ns.
+set last_width [$last_master getWidth]
+set second_width [$second_master getWidth]
+set first_width [$first_master getWidth]
+set pins {}
 foreach sram [$block getInsts] {
     if {![string match sky130_sram_* [[$sram getMaster] getName]]} continue
     set macro [$sram getBBox]
     foreach iterm [$sram getITerms] {
         set port [[$iterm getMTerm] getName]
         if {![regexp {^(addr0|addr1|wmask0)\[} $port] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
         lassign [$iterm getAvgXY] found px py
 
         # Step out of the macro from the edge that holds the pin
@@ -101,46 +107,56 @@ foreach sram [$block getInsts] {
             [expr {$py - [$macro yMin]}] south \
             [expr {[$macro yMax] - $py}] north]
         set side [lindex [lsort -real -stride 2 -index 0 $edges] 1]
-        set last_width [$last_master getWidth]
-        set second_width [$second_master getWidth]
-        set first_width [$first_master getWidth]
         switch $side {
             west  { set tx [expr {$px - 2 * $row_height - $last_width / 2}]; set ty $py }
             east  { set tx [expr {$px + 2 * $row_height + $last_width / 2}]; set ty $py }
             south { set tx $px; set ty [expr {$py - 2 * $row_height}] }
             north { set tx $px; set ty [expr {$py + 2 * $row_height}] }
         }
-        set last_site [sram_driver_site $tx $ty $last_width]
-        set second_site [sram_driver_site [expr {[lindex $last_site 0] + $last_width / 2}] \
-            [expr {[lindex $last_site 1] + $row_height / 2}] $second_width]
-        set first_site [sram_driver_site [expr {[lindex $second_site 0] + $second_width / 2}] \
-            [expr {[lindex $second_site 1] + $row_height / 2}] $first_width]
-
-        # Wire net, buf_8, clkinv_16, clkinv_16 and pin in series
         set name "sramdrv_[regsub -all {[^A-Za-z0-9]+} [$sram getName]_$port _]"
-        set first [odb::dbInst_create $block $first_master ${name}_first]
-        set second [odb::dbInst_create $block $second_master ${name}_second]
-        set last [odb::dbInst_create $block $last_master ${name}_last]
-        set first_net [odb::dbNet_create $block ${name}_restored]
-        set second_net [odb::dbNet_create $block ${name}_middle]
-        set pin_net [odb::dbNet_create $block ${name}_pin]
-        $iterm disconnect
-        [$first findITerm A] connect $net
-        [$first findITerm X] connect $first_net
-        [$second findITerm A] connect $first_net
-        [$second findITerm Y] connect $second_net
-        [$last findITerm A] connect $second_net
-        [$last findITerm Y] connect $pin_net
-        $iterm connect $pin_net
-        foreach held_net [list $first_net $second_net $pin_net] {
-            $held_net setDoNotTouch 1
-        }
-        sram_driver_place $last $last_site
-        sram_driver_place $second $second_site
-        sram_driver_place $first $first_site
-        lappend held $second $last
-        incr chains
+        lappend pins [list $iterm $name [sram_driver_site $tx $ty $last_width]]
     }
+}
+set second_sites {}
+foreach entry $pins {
+    set last_site [lindex $entry 2]
+    lappend second_sites [sram_driver_site [expr {[lindex $last_site 0] + $last_width / 2}] \
+        [expr {[lindex $last_site 1] + $row_height / 2}] $second_width]
+}
+set first_sites {}
+foreach second_site $second_sites {
+    lappend first_sites [sram_driver_site [expr {[lindex $second_site 0] + $second_width / 2}] \
+        [expr {[lindex $second_site 1] + $row_height / 2}] $first_width]
+}
+
+set chains 0
+set held {}
+foreach entry $pins second_site $second_sites first_site $first_sites {
+    lassign $entry iterm name last_site
+    set net [$iterm getNet]
+    # Wire net, buf_8, clkinv_16, clkinv_16 and pin in series
+    set first [odb::dbInst_create $block $first_master ${name}_first]
+    set second [odb::dbInst_create $block $second_master ${name}_second]
+    set last [odb::dbInst_create $block $last_master ${name}_last]
+    set first_net [odb::dbNet_create $block ${name}_restored]
+    set second_net [odb::dbNet_create $block ${name}_middle]
+    set pin_net [odb::dbNet_create $block ${name}_pin]
+    $iterm disconnect
+    [$first findITerm A] connect $net
+    [$first findITerm X] connect $first_net
+    [$second findITerm A] connect $first_net
+    [$second findITerm Y] connect $second_net
+    [$last findITerm A] connect $second_net
+    [$last findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    foreach held_net [list $first_net $second_net $pin_net] {
+        $held_net setDoNotTouch 1
+    }
+    sram_driver_place $last $last_site
+    sram_driver_place $second $second_site
+    sram_driver_place $first $first_site
+    lappend held $second $last
+    incr chains
 }
 puts "top_sram_drivers: $chains driver chains"
 
