@@ -196,8 +196,8 @@ proc scan_en_root {} {
 }
 lassign [scan_en_root] scan_root scan_driver
 set box [$scan_driver getBBox]
-set scan_x [expr {[$box xCenter] / $micron}]
-set scan_y [expr {[$box yCenter] / $micron}]
+set scan_x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
+set scan_y [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
 set fed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "corr_part"} continue
