@@ -252,37 +252,43 @@ unset_case_analysis [get_ports scan_en]
 source $::env(ECO_SHIFT_SDC_FILE)
 
 # Hold scan_en at each partition pin to the partition's budget
-# The partition's timing view takes scan_en's setup from its own tree, so the
-# top's shift mode alone leaves the top's part of the path the whole period
-# less that tree; the specification gives the top 20.0 ns from the clock edge
-# to the partition pin. The repair therefore takes a maximum delay of 19.5 ns
-# (0.5 ns for the estimate of the changed nets) from the scan_en port, whose
-# 12.5 ns input delay it counts, to each partition's scan_en pin. The limit is
-# a repair target only: it is removed before the functional SDC is read again,
-# and sign-off and the flat timing check the budget themselves.
-set part_scan_pins {}
+# The specification gives the top 20.0 ns from the clock edge to a partition's
+# scan_en pin, while the top's shift mode alone allows the whole period less
+# the partition's own scan_en tree (arrival up to 30.56 ns at u_part3 at ss on
+# run r13's top with the partition's final views). The repair therefore takes
+# a maximum delay of 19.5 ns from the scan_en port, whose 12.5 ns input delay
+# it counts, to the driver of each partition pin's net: at the pin itself the
+# maximum delay would take the partition's scan_en setup (21.9 ns) off it.
+# The driver's output leaves out the last wire and the clock latency, which
+# makes the limit the stricter. It is a repair target only: it is removed
+# before the functional SDC is read again, and sign-off and the flat timing
+# check the budget themselves.
+set part_scan_drivers {}
 foreach pin [get_pins -quiet -hierarchical */scan_en] {
     set cell [[$pin instance] liberty_cell]
-    if {$cell ne "NULL" && [get_name $cell] eq "corr_part"} { lappend part_scan_pins $pin }
+    if {$cell eq "NULL" || [get_name $cell] ne "corr_part"} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend part_scan_drivers $driver
+    }
 }
-if {[llength $part_scan_pins]} {
-    set_max_delay 19.5 -from [get_ports scan_en] -to $part_scan_pins
-    puts "ECO: shift mode, scan_en to [llength $part_scan_pins] partition pins held to 19.5 ns"
+if {[llength $part_scan_drivers]} {
+    set_max_delay 19.5 -from [get_ports scan_en] -to $part_scan_drivers
+    puts "ECO: shift mode, scan_en to the drivers of [llength $part_scan_drivers] partition pins held to 19.5 ns"
 }
 read_eco_parasitics
 puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns after repair" [worst_slack -max] [worst_slack -min]]
-if {[llength $part_scan_pins]} {
-    foreach pin $part_scan_pins {
-        set path [find_timing_paths -to $pin -path_delay max]
+if {[llength $part_scan_drivers]} {
+    foreach driver $part_scan_drivers {
+        set path [find_timing_paths -to $driver -path_delay max]
         if {[llength $path]} {
-            puts [format "ECO: shift mode, scan_en at %s, slack %.3f ns to 19.5 ns" [get_full_name $pin] \
+            puts [format "ECO: shift mode, scan_en at %s, slack %.3f ns to 19.5 ns" [get_full_name $driver] \
                 [get_property $path slack]]
         }
     }
-    unset_path_exceptions -from [get_ports scan_en] -to $part_scan_pins
+    unset_path_exceptions -from [get_ports scan_en] -to $part_scan_drivers
 }
 source $::env(ECO_SDC_FILE)
 set_case_analysis 0 [get_ports scan_en]

@@ -195,20 +195,25 @@ proc scan_en_root {} {
     return [list $net $driver]
 }
 lassign [scan_en_root] scan_root scan_driver
-set box [$scan_driver getBBox]
-set scan_x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
-set scan_y [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
+set scan_driver_box [$scan_driver getBBox]
+set scan_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set fed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "corr_part"} continue
     set pin [$inst findITerm scan_en]
     incr fed
     if {[$pin getNet] eq $scan_root} continue
+    # Database calls, as the other edits here, which the estimate below follows
+    set name "scanen_eco_[$inst getName]"
+    set buffer [odb::dbInst_create $block $scan_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $pin disconnect
-    $pin connect $scan_root
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list [$inst getName]/scan_en] \
-        -location [list $scan_x $scan_y] -buffer_name scanen_eco -net_name scanen_eco_net]
-    puts "top_eco: [$inst getName]/scan_en fed by [get_full_name $buffer] from [$scan_driver getName]"
+    [$buffer findITerm A] connect $scan_root
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    $buffer setLocation [$scan_driver_box xMin] [$scan_driver_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "top_eco: [$inst getName]/scan_en fed by $name from [$scan_driver getName]"
 }
 if {$fed != 4} { error "top_eco: $fed partition scan_en pins fed, 4 expected" }
 
