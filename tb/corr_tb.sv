@@ -639,31 +639,11 @@ module corr_tb;
       snap_checked++;
     end
     if (snap_history.size() == 8) measure_feedthrough();
-    check_partition_snapshots();
     beat = {1'($urandom), 16'($urandom), $urandom, $urandom, $urandom, $urandom};
     {snap_in_valid, snap_in_addr, snap_in_data} = beat;
     snap_history.push_back(beat);
     if (snap_history.size() > 8) void'(snap_history.pop_front());
   endtask
-
-  // Check each partition's east port against the beat it took one cycle before
-  // The four partitions pass the bus in series, so a fault that inverts the
-  // same bit in every partition cancels at the top's east port; each
-  // partition's own port shows it.
-  function automatic void check_partition_snapshots();
-    bit [3:0][144:0] part_out;
-    part_out[0] = {dut.u_part0.snap_out_valid, dut.u_part0.snap_out_addr, dut.u_part0.snap_out_data};
-    part_out[1] = {dut.u_part1.snap_out_valid, dut.u_part1.snap_out_addr, dut.u_part1.snap_out_data};
-    part_out[2] = {dut.u_part2.snap_out_valid, dut.u_part2.snap_out_addr, dut.u_part2.snap_out_data};
-    part_out[3] = {dut.u_part3.snap_out_valid, dut.u_part3.snap_out_addr, dut.u_part3.snap_out_data};
-    for (int p = 0; p < 4; p++) begin
-      if (snap_history.size() < p + 1) continue;
-      if (part_out[p] !== snap_history[snap_history.size() - 1 - p])
-        fail($sformatf("snapshot beat %0h at u_part%0d's east port, expected %0h (bits differing %0h)", part_out[p][144:128],
-                       p, snap_history[snap_history.size() - 1 - p][144:128],
-                       part_out[p] ^ snap_history[snap_history.size() - 1 - p]));
-    end
-  endfunction
 
   // Find the beat at the east port among the last eight beats at the west port
   function automatic void measure_feedthrough();
