@@ -256,13 +256,19 @@ source $::env(ECO_SHIFT_SDC_FILE)
 # scan_en pin, while the top's shift mode alone allows the whole period less
 # the partition's own scan_en tree (arrival up to 30.56 ns at u_part3 at ss on
 # run r13's top with the partition's final views). The repair therefore takes
-# a maximum delay of 19.5 ns from the scan_en port, whose 12.5 ns input delay
-# it counts, to the driver of each partition pin's net: at the pin itself the
-# maximum delay would take the partition's scan_en setup (21.9 ns) off it.
-# The driver's output leaves out the last wire and the clock latency, which
-# makes the limit the stricter. It is a repair target only: it is removed
-# before the functional SDC is read again, and sign-off and the flat timing
-# check the budget themselves.
+# a maximum delay from the scan_en port, whose 12.5 ns input delay it counts,
+# to the driver of each partition pin's net: at the pin itself the maximum
+# delay would take the partition's scan_en setup (21.9 ns) off it. Flat timing
+# measures the budget from the mean clock arrival of the partition's registers
+# (2.72 ns behind the partition's clock pin at ss in run r13, more with the
+# top's tree), so the limit at the driver is 21.0 ns: 20.0 ns and that
+# arrival, less 1.7 ns for the last wire and for margin. At 19.5 ns the
+# second pass of run r13's top found -0.496 ns from its extraction, and the
+# repair stopped there with RSZ-0074 on the input buffer's net. It is a repair
+# target only: it is removed before the functional SDC is read again, and
+# sign-off and the flat timing check the budget themselves. A repair error in
+# this step is reported and the stage goes on, so that sign-off judges the
+# result.
 set part_scan_drivers {}
 foreach pin [get_pins -quiet -hierarchical */scan_en] {
     set cell [[$pin instance] liberty_cell]
@@ -272,19 +278,22 @@ foreach pin [get_pins -quiet -hierarchical */scan_en] {
     }
 }
 if {[llength $part_scan_drivers]} {
-    set_max_delay 19.5 -from [get_ports scan_en] -to $part_scan_drivers
-    puts "ECO: shift mode, scan_en to the drivers of [llength $part_scan_drivers] partition pins held to 19.5 ns"
+    set_max_delay 21.0 -from [get_ports scan_en] -to $part_scan_drivers
+    puts "ECO: shift mode, scan_en to the drivers of [llength $part_scan_drivers] partition pins held to 21.0 ns"
 }
 read_eco_parasitics
 puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+foreach side {setup hold} {
+    if {[catch {repair_timing -$side -${side}_margin 0.05} message]} {
+        puts "ECO: shift mode, $side repair stopped: $message"
+    }
+}
 puts [format "ECO: shift mode, setup %.3f ns and hold %.3f ns after repair" [worst_slack -max] [worst_slack -min]]
 if {[llength $part_scan_drivers]} {
     foreach driver $part_scan_drivers {
         set path [find_timing_paths -to $driver -path_delay max]
         if {[llength $path]} {
-            puts [format "ECO: shift mode, scan_en at %s, slack %.3f ns to 19.5 ns" [get_full_name $driver] \
+            puts [format "ECO: shift mode, scan_en at %s, slack %.3f ns to 21.0 ns" [get_full_name $driver] \
                 [get_property $path slack]]
         }
     }
