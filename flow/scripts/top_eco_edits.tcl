@@ -20,6 +20,34 @@ foreach net [$block getNets] {
 }
 puts "top_eco: $renamed nets renamed apart from their instances"
 
+# Take the antenna diodes off nets whose slew is over the limit
+# In run r16 the flow's antenna repair left 33 diodes on u_part1's
+# tbl_bds_rdata[11] (net5821), whose route then measured 6.2 kOhm and 0.427 pF
+# in the extraction, and the diodes saw 2.76 ns at ss against 1.5 ns.
+# repair_design, which buffers from estimated wires, inserted nothing there.
+# Such a net loses its diodes, this stage routes it again as a changed net,
+# and its antenna repair treats it afresh.
+set slow_scenes [list [sta::find_scene slow]]
+set slow_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net eq "NULL" || [dict exists $slow_nets [$net getName]]} continue
+    set vertex [lindex [[get_pins [$inst getName]/DIODE] vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $slow_scenes max 0 4], \
+        [$vertex slew_scenes_string fall $slow_scenes max 0 4])}]
+    if {$slew > 1.5} { dict set slow_nets [$net getName] [list $net $slew] }
+}
+dict for {name entry} $slow_nets {
+    lassign $entry net slew
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { lappend diodes [$iterm getInst] }
+    }
+    foreach diode $diodes { odb::dbInst_destroy $diode }
+    puts [format "top_eco: %d antenna diodes taken off %s, %.3f ns at ss" [llength $diodes] $name $slew]
+}
+
 # Trim the register trees to the partitions' final clock trees
 # The top's tree is balanced on the partition's abstract after its clock tree,
 # whose registers are clocked about 0.19 ns earlier at ss than those of the
