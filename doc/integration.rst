@@ -24,7 +24,7 @@ The text views are committed under views/, and views/MANIFEST.rst lists the size
      - ``LEVEL.lef``, with the antenna areas of every signal pin
      - yes
    * - Timing model
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, each written in a session that loads one corner only
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, each written in a session that loads one corner only, with ``scan_en`` free, so that each carries the setup and hold of ``scan_en`` to the scan flops and clock gates
      - yes
    * - Netlist
      - ``LEVEL.v``, without physical-only cells
@@ -38,8 +38,8 @@ The text views are committed under views/, and views/MANIFEST.rst lists the size
 
 Each constraint file stands alone and needs no file of the sign-off tool.
 The partition's files give the budget reference as a number for each corner, and the top's files give it as the clock pin of one top register (``-reference_pin``), the one that the sign-off procedure picked for the mean arrival.
-The text views of both levels are committed from run ``r12`` (the partition's equal those of the clean-checkout build).
-Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r12`` it equals sign-off within 0.010 ns everywhere but the top's func-mode setup at ss, +1.795 ns against sign-off's +2.066 ns, which is open (signoff/pending, handoff_readback_top).
+The text views of both levels are committed from run ``r16``.
+Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r16`` it equals sign-off in both modes at ss and ff at both levels (difference under 0.0001 ns; top func setup at ss +1.989 ns).
 
 Placing the partition
 ---------------------
@@ -122,7 +122,7 @@ The top joins them from its own met5 straps, which run east to west across the w
 Feed the top at both ends of every met5 strap, from the chip's core ring at the west and east edges.
 
 The 3% static IR drop limit is split into 1.0% inside a partition and 2.0% at the top, because the drops add.
-Sign-off measured 0.0097% in the partition and 0.611% at the top with the straps fed at their two ends only (run ``r13``), with 5 mW for each SRAM.
+Sign-off measured 0.0105% in the partition and 0.566% at the top with the straps fed at their two ends only (run ``r16``), with 5 mW for each SRAM.
 The strap ends are the top's only supply pins, so a grid that feeds the straps anywhere else is not covered by that figure.
 
 Clock
@@ -158,6 +158,7 @@ The top's tree was built on the partition's abstract after its clock tree, whose
 The ECO stage therefore times the routed top at ss and at ff with each choice of cell ahead of the top's register trees, counting each partition from its ``clk`` pin and the final partition's register arrival behind it, and takes the choice that brings every partition nearest the top registers' mean.
 Flat timing of run ``r11``, whose ECO stage had a fixed ``clkbuf_16`` there, put three partitions 0.177 to 0.185 ns before the top registers' mean at ss.
 In run ``r12`` the ECO stage chose no cell, predicting +0.016 to +0.113 ns at ss, and flat timing put the partition registers +0.102 (``u_part0``), +0.030, +0.017 and +0.015 ns (``u_part3``) from the top registers' mean at ss and +0.028 to -0.008 ns at ff, within 0.15 ns.
+In run ``r16`` it chose no cell again, and flat timing put the partitions' register means +0.036 to +0.069 ns from the top registers' mean at ss and -0.005 to +0.010 ns at ff.
 
 
 Reset
@@ -189,7 +190,7 @@ No chain crosses a partition boundary, and the 8 flops of the reset synchronizer
      - the top logic
      - 780
 
-``make scan-sim`` shifts 2,399 random bits through every chain of the final netlists of both levels and compares them at the outputs (37,396 flops, run ``r12``, passed).
+``make scan-sim`` shifts 2,408 random bits through every chain of the final netlists of both levels and compares them at the outputs (37,544 flops, run ``r16``, passed).
 
 Constraints and rebudget
 ------------------------
@@ -397,13 +398,14 @@ The top's flow and its sign-off read the PDK's own SRAM views unchanged.
 Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by a second ``clkinv_16`` and a ``buf_8`` beside that, so the chain keeps the polarity and gives the pin a sharp edge whatever edge arrives at the ``buf_8``.
 The three cells are placed at the floorplan and fixed, and the two ``clkinv_16`` cells and the three short nets are marked dont_touch, so no later repair changes them.
 The PDK LEF gives the SRAM inputs no antenna gate area, so the antenna checks do not see these pins as gates, and the nets to them are a few microns long.
-Run ``r12`` measured at most 0.0398 ns at ss, 0.0261 ns at tt and 0.0200 ns at ff, and setup and hold slacks of at least +4.442 ns and +0.283 ns at these pins (``make top-report``).
+Run ``r16``, whose floorplan places the last inverters of all pins before the other stages, measured at most 0.0391 ns at ss, 0.0260 ns at tt and 0.0199 ns at ff, and setup and hold slacks of at least +4.188 ns and +0.310 ns at these pins (``make top-report``).
 
 Open items
 ----------
 
-These items of the project's own checks were open after run ``r12``, each with its figure in signoff/pending:
+These items were open after run ``r16``, each with its figure in signoff/pending:
 
-- Detailed routing moves some of the top's clock tree nets onto met1 and met2 (7.7% and 10.2% of the tree wiring); the clock pin slew, the port skew and the arrival at the partitions are met.
-- The read-back of the top's hand-off files gives a func-mode setup at ss 0.271 ns worse than sign-off's; every other mode and corner agrees within 0.010 ns.
+- The partition's mutant bar: 25 of 30 caught in the all draw against 26. The survivors change no output at the top's ports, where the sign-off bench must stay; one of them, a feedthrough bit inverted in all four partitions, cancels at the east port, and ``make latency-sim`` fails on it. The top's levels check, which needs a partition run that passed, is open with it.
+- Detailed routing moves some of the top's clock tree nets onto met1 and met2 (5.4% and 7.8% of the tree wiring); the clock pin slew, the port skew and the arrival at the partitions are met.
+- The nets that feed the partitions' ``scan_en`` pins run mostly on met1 (1,906 of 2,509 um to ``u_part3``); ``scan_en`` still reaches the partitions 13.8 to 14.4 ns after the clock edge at ss against 20.0 ns.
 - No BeiDou B1C chips are typed in from the interface control document, and the testbench weaknesses listed there.

@@ -430,10 +430,12 @@ The first synthesis replaced those sizes, and the outlines below are the measure
 Partition
 ~~~~~~~~~
 
-The partition is near square at 50% starting utilization.
+The partition is near square at 50.4% starting utilization.
 The estimate of about 16,000 cells, a third of them scan flops at about 25 um2, gave about 210,000 um2 and an outline of about 650 um x 650 um.
 The first synthesis at ``CHANNELS`` = 4 gave 40,898 cells with 8,573 flip-flops in 437,696 um2, and 491,329 um2 after the scan swap.
-At 50% after the scan swap and the well taps, the floorplan script sets a core of 1,008.32 um x 1,009.12 um and a die of 1,019.36 um x 1,020.00 um, with two rows of margin on every side.
+At 50% after the scan swap and the well taps, the floorplan script set a core of 1,008.32 um x 1,009.12 um and a die of 1,019.36 um x 1,020.00 um, with two rows of margin on every side.
+The channel and table port mends added 0.25% of cell area, which at 50% gave a die of 1,023.04 um x 1,022.72 um (1,046,283 um2) against the goal of 1,040,000 um2, so the outline is now sized at 50.4%: a core of 1,007.86 um x 1,009.12 um and a die of 1,018.90 um x 1,020.00 um (1,039,278 um2).
+Global placement runs without the placer's routability mode, which packed the Weil streams of three channels to 82% cell density and left the global route with overflow at 50.4% (run record, Rebuild for the partition outline and the scan enable budget).
 The partition routes on met1 to met4.
 
 The feedthrough pins run on met3 in a band along the north part of the west and east edges, at the same heights on both edges.
@@ -630,7 +632,7 @@ Size and utilization
    * - Placed cells in all
      - about 75,000, with five SRAMs
    * - Partition utilization
-     - 50% at the start, below 68% at the end, because the partition has only met1 to met4
+     - 50.4% at the start, below 68% at the end, because the partition has only met1 to met4
    * - Table read latency
      - 4 cycles, 5 with contention, limit 5
    * - Feedthrough latency

@@ -359,3 +359,33 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 209,737 (top), 568,304 (partition)
      - :doc:`rtl_mends`
+   * - ``corr_part`` ``r14``, outline at 50.5%
+     - 074207c
+     - global routing (failed)
+     - 
+     - 
+     - 
+     - 3,817
+     - 
+     - 
+     - :doc:`outline_scan`
+   * - ``corr_part``, six placements at 50.4% to global routing
+     - f20fa88 and variants of it
+     - global routing (three with no overflow, two failed, one stopped by hand)
+     - -1.22 to -1.45 (after the clock tree)
+     - 
+     - 
+     - 0 to 551
+     - 
+     - 
+     - :doc:`outline_scan`
+   * - ``corr_part`` and ``corr_top`` ``r16``, the partition outline at 50.4% and the scan enable fixes
+     - f20fa88 for the partition, b47f0fa for the top, pulled to each later commit before the stages it changes; judged at 8238637 (partition) and 73354fb (top)
+     - sign-off: SIGNOFF OPEN on both levels (partition mutants 25 of 30; top levels, which follows the partition); FLAT PASS in both modes at ss and ff
+     - +1.989 (top), +0.094 (partition)
+     - 0
+     - +0.072 (top), +0.112 (partition)
+     - 0
+     - 0
+     - 208,051 (top), 565,297 (partition)
+     - :doc:`outline_scan`

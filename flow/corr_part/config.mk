@@ -32,7 +32,8 @@ export OR_SEED = 1
 # Floorplan
 # The channel and table port mends added 0.25% of cell area, which at 50%
 # gave a die of 1,046,300 um2 against the specification's goal of 1,040,000
-# (run r13), so the outline is sized at 50.5%.
+# (run r13), so the outline is sized at 50.4% (1,039,278 um2 in run r16). At
+# 50.5% global routing ended with 3,817 overflows (run r14).
 export PART_UTILIZATION = 0.504
 export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/part_floorplan.tcl
 export FOOTPRINT_TCL = $(HOOKS_DIR)/part_pins.tcl
@@ -44,6 +45,10 @@ export MAX_ROUTING_LAYER = met4
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Without the placer's routability mode, which raised its target density to
+# 0.94 and 1.04 and left the Weil streams of three channels at 82% cell
+# density; with it global routing overflowed at 50.4% (run record, Rebuild for
+# the partition outline and the scan enable budget)
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/part_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
