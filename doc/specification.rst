@@ -416,6 +416,7 @@ Modes and scan
 
 Scan uses muxed flops, and the clock gates are open in shift mode through SCE.
 The fall of ``scan_en`` after the last shift edge must reach every scan flop and clock gate before the capture edge, so the shift mode times ``scan_en`` as an input with the scan ports' budget instead of holding it at 1.
+The partition's timing views carry the setup and hold of ``scan_en`` to its SCE pins, so the top's shift mode times ``scan_en`` into the partitions, and the top feeds each partition's ``scan_en`` pin by a buffer of its own from the port's input buffer, so that it arrives within the partition's 20 ns budget.
 Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), and the top logic has four of its own.
 The top brings all 20 chains to ``scan_in[19:0]`` and ``scan_out[19:0]`` (bit assignment in Perlis-CORR interface, Top ports).
 No chain crosses a partition boundary, and no chain ends on a synchronizer stage.
