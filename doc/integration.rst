@@ -247,6 +247,10 @@ The chip side of each path must fit the budgets below, and every minimum is 0.0 
      - out
      - 4.0
      - 12.5
+   * - ``scan_en``
+     - in
+     - held at 0
+     - 12.5
 
 The feedthrough ports have no register in the top: ``snap_in_*`` goes straight to ``u_part0`` and ``u_part3`` drives ``snap_out_*``.
 ``rst_n`` has no budget, as above.
