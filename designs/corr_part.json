@@ -36,7 +36,6 @@
     "top": "corr_tb",
     "files": [
       "rtl/top/cfg_router.sv",
-      "rtl/top/corr_top.sv",
       "rtl/top/epoch_counter.sv",
       "rtl/top/meas_fifo.sv",
       "rtl/top/meas_merge.sv",
@@ -46,11 +45,15 @@
       "rtl/top/table_loader.sv",
       "rtl/top/table_ram_1024x8.sv",
       "rtl/top/table_ram_512x32.sv",
+      "tb/part_host.sv",
       "model/corr_model_pkg.sv",
       "tb/corr_tb_pkg.sv",
       "tb/corr_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "PART_HOST"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -61,9 +64,9 @@
       "+test=reset",
       "+test=reset_min +seed=7",
       "+test=backpressure",
-      "+test=saturation",
       "+test=beidou_wrap",
-      "+test=disable"
+      "+test=disable",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

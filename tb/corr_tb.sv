@@ -6,7 +6,20 @@ module corr_tb;
   import corr_model_pkg::*;
   import corr_tb_pkg::*;
 
-  localparam int CHANNELS = 16;
+  // PART_HOST places one partition in a host of the top's units, with its feedthrough
+  // stage alone between the snapshot ports. The runs that need the top's 16 channel cases
+  // then take them in rounds.
+`ifdef PART_HOST
+  localparam int PARTITIONS = 1;
+  localparam int SCAN_WIDTH = 4;
+  localparam int SATURATION_ROUNDS = 3;
+`else
+  localparam int PARTITIONS = 4;
+  localparam int SCAN_WIDTH = 20;
+  localparam int SATURATION_ROUNDS = 1;
+`endif
+  localparam int CHANNELS = 4 * PARTITIONS;
+  localparam int CASE_ROUNDS = 4 / PARTITIONS;
   localparam bit [31:0] NOMINAL_RATE = 32'd53687091;
   localparam bit [31:0] TOP_RATE = 32'h0400_0000;
 
@@ -39,10 +52,14 @@ module corr_tb;
   logic [15:0]  snap_out_addr;
   logic [127:0] snap_out_data;
   logic         scan_en = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [SCAN_WIDTH-1:0] scan_in = '0;
+  logic [SCAN_WIDTH-1:0] scan_out;
 
+`ifdef PART_HOST
+  part_host dut (
+`else
   corr_top dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .sample_i       (sample_i),
@@ -113,6 +130,13 @@ module corr_tb;
   int router_index;
   bit router_epoch_write;
   int epoch_period = RESET_EPOCH_PERIOD - 1;
+
+  // First channel of the top's cases in this round
+  int round_base = 0;
+
+  // Sums that the saturation rounds drove to each limit
+  bit [7:0] saturated_high = '0;
+  bit [7:0] saturated_low = '0;
 
   // Shadow of the channel registers and the sessions that they started
   channel_regs_t shadow[CHANNELS];
@@ -455,6 +479,29 @@ module corr_tb;
     enable_channel(index, setup);
   endfunction
 
+  // Queue a packet to one channel
+  function automatic void send_register(int index, int address, bit [31:0] data[$]);
+    send_packet(index / 4, index % 4, address, data);
+  endfunction
+
+  // Map a partition or channel of the top onto the bench's own
+  function automatic int bench_partition(int partition);
+    return partition % PARTITIONS;
+  endfunction
+
+  function automatic int bench_channel(int index);
+    return index % CHANNELS;
+  endfunction
+
+  // Tell whether a channel of the top's cases runs in this round, and on which channel
+  function automatic bit present(int index);
+    return index >= round_base && index < round_base + CHANNELS;
+  endfunction
+
+  function automatic int slot(int index);
+    return index - round_base;
+  endfunction
+
   // ---------------------------------------------------------------
   // Measurement port
 
@@ -528,7 +575,7 @@ module corr_tb;
     string name;
 
     packets_checked++;
-    if (!((kind == 1 && length == 10) || (kind == 2 && length == 3)) || channel >= 4) begin
+    if (!((kind == 1 && length == 10) || (kind == 2 && length == 3)) || channel >= 4 || index >= CHANNELS) begin
       fail($sformatf("bad header %08h", header));
       return;
     end
@@ -631,8 +678,8 @@ module corr_tb;
 
   task automatic drive_snapshot();
     bit [144:0] beat;
-    if (snap_history.size() >= 4) begin
-      bit [144:0] expected = snap_history[snap_history.size() - 4];
+    if (snap_history.size() >= PARTITIONS) begin
+      bit [144:0] expected = snap_history[snap_history.size() - PARTITIONS];
       if ({snap_out_valid, snap_out_addr, snap_out_data} !== expected)
         fail($sformatf("snapshot beat %0h at the east port, expected %0h",
                        {snap_out_valid, snap_out_addr, snap_out_data[31:0]}, {expected[144:128], expected[31:0]}));
@@ -648,7 +695,7 @@ module corr_tb;
   // Find the beat at the east port among the last eight beats at the west port
   function automatic void measure_feedthrough();
     int latency = 0;
-    if ({snap_out_valid, snap_out_addr, snap_out_data} === snap_history[4]) latency = 4;
+    if ({snap_out_valid, snap_out_addr, snap_out_data} === snap_history[8 - PARTITIONS]) latency = PARTITIONS;
     else
       for (int d = 8; d >= 1; d--)
         if ({snap_out_valid, snap_out_addr, snap_out_data} === snap_history[8 - d]) latency = d;
@@ -863,15 +910,16 @@ module corr_tb;
           counted += s.dump_counts[i];
     end
     $display("run: window of samples %0d to %0d, %0d channel samples", window_start, window_end, counted);
-    $display("FIGURE channel_samples_per_cycle %0.4f", real'(counted) / (16.0 * real'(window_end - window_start + 1)));
+    $display("FIGURE channel_samples_per_cycle %0.4f",
+             real'(counted) / (real'(CHANNELS) * real'(window_end - window_start + 1)));
     repeat (500) @(posedge clk);
     check_drained(400);
   endtask
 
   // Corrupted words first, then a reload of them while every channel that reads them is disabled
   task automatic run_tables();
-    bit [CHANNELS-1:0] first_mask = 16'h3333;
-    bit [CHANNELS-1:0] second_mask = 16'hCCCC;
+    bit [CHANNELS-1:0] first_mask = CHANNELS'(16'h3333);
+    bit [CHANNELS-1:0] second_mask = CHANNELS'(16'hCCCC);
     channel_setup_t setups[CHANNELS];
     int sec_bytes[$];
     watchdog_cycles = 180000;
@@ -930,7 +978,7 @@ module corr_tb;
   // Reset in mid-traffic, with both packet ports and the snapshot bus busy
   task automatic run_reset();
     channel_setup_t setups[CHANNELS];
-    bit [CHANNELS-1:0] mask = 16'h0F0F;
+    bit [CHANNELS-1:0] mask = CHANNELS'(16'h0F0F);
     int rest;
     watchdog_cycles = 160000;
     bring_up(1500);
@@ -959,12 +1007,13 @@ module corr_tb;
     wait_in_reset();
 
     // Present the rest of the cut table packet and a data word shaped like a header that
-    // enables channel 4, all of which the router must drop after the reset
+    // enables channel 4 (channel 0 in the host), all of which the router must drop after the
+    // reset
     rest = 0;
     while (rest < cfg_queue.size() && !cfg_queue[rest][32]) rest++;
     while (cfg_queue.size() > rest) void'(cfg_queue.pop_back());
     $display("run: %0d words of the cut table packet follow the reset", cfg_queue.size());
-    cfg_queue.push_back({2'b00, 4'd1, 3'd0, 10'(CONTROL), 5'd0, 10'd1});
+    cfg_queue.push_back({2'b00, 4'(bench_channel(4) / 4), 3'(bench_channel(4) % 4), 10'(CONTROL), 5'd0, 10'd1});
     cfg_queue.push_back({2'b00, 32'h13});
     set_epoch_length(1200);
     wait_out_of_reset();
@@ -1001,7 +1050,7 @@ module corr_tb;
     apply_reset(2, real'($urandom_range(5, 95)) / 100.0);
 
     for (int round = 0; round < 3; round++) begin
-      bit [CHANNELS-1:0] mask = 16'($urandom) | 16'h0101;
+      bit [CHANNELS-1:0] mask = CHANNELS'(16'($urandom) | 16'h0101);
       wait_in_reset();
       set_epoch_length(1000 + $urandom_range(2000));
       wait_out_of_reset();
@@ -1058,7 +1107,7 @@ module corr_tb;
 
   // meas_ready low across two dumps and many epoch ticks, with register writes on running channels
   task automatic run_backpressure();
-    bit [CHANNELS-1:0] mask = 16'hF30F;
+    bit [CHANNELS-1:0] mask = CHANNELS'(16'hF30F);
     channel_setup_t setups[CHANNELS];
     bit [31:0] data[$];
     longint first;
@@ -1096,11 +1145,11 @@ module corr_tb;
     // Change the frequencies mid-interval and try the locked registers
     wait_sample(first + 30000);
     for (int c = 12; c < 16; c++) begin
-      send_packet(3, c % 4, CARRIER_FREQ, '{$urandom});
-      send_packet(3, c % 4, CODE_FREQ, '{TOP_RATE - 32'($urandom_range(1, 400000))});
+      send_register(bench_channel(c), CARRIER_FREQ, '{$urandom});
+      send_register(bench_channel(c), CODE_FREQ, '{TOP_RATE - 32'($urandom_range(1, 400000))});
     end
     for (int r = 2; r < CHANNEL_REGISTERS; r++) data.push_back(r == CODE_FREQ ? TOP_RATE : $urandom);
-    for (int c = 8; c < 10; c++) send_packet(2, c % 4, CARRIER_PHASE, data);
+    for (int c = 8; c < 10; c++) send_register(bench_channel(c), CARRIER_PHASE, data);
 
     // End an epoch early
     wait_sample(first + 41111);
@@ -1148,14 +1197,14 @@ module corr_tb;
 
   // Writes that must change nothing, and a header inside a packet taken as data
   task automatic run_config();
-    bit [CHANNELS-1:0] mask = 16'h0F0F;
+    bit [CHANNELS-1:0] mask = CHANNELS'(16'h0F0F);
     int tables[3] = '{6, 4, 5};
     channel_setup_t setups[CHANNELS];
     watchdog_cycles = 40000;
     bring_up(2000);
     send_packet(9, 0, CONTROL, '{32'h13});
-    send_packet(2, 6, CONTROL, '{32'h13});
-    send_packet(2, 3, 14, '{32'h13, 32'h13, 32'h13, 32'h13, 32'h13, 32'h13, 32'h13});
+    send_packet(bench_partition(2), 6, CONTROL, '{32'h13});
+    send_packet(bench_partition(2), 3, 14, '{32'h13, 32'h13, 32'h13, 32'h13, 32'h13, 32'h13, 32'h13});
     send_packet(7, 0, 1, '{32'd99, 32'd99, 32'd99});
     for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
       setups[c] = random_setup(c % 2, TOP_RATE);
@@ -1190,7 +1239,8 @@ module corr_tb;
         repeat (16) data.push_back($urandom);
         send_packet(tables[t], 0, words, data);
       end
-      $display("config: 16 channels enabled with 640 words past the end of table %0d queued behind", tables[t]);
+      $display("config: %0d channels enabled with 640 words past the end of table %0d queued behind", CHANNELS,
+               tables[t]);
       wait_cfg_done();
       wait_started('1);
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1216,27 +1266,58 @@ module corr_tb;
   // low for 17 of their intervals, so their lost dump counts pass 15 and are reported as 16.
   // Channel 13 takes the lost dumps and channel 12 its saturating sums, so that the lost count
   // is checked in a first and a second channel of a partition.
+  // The host runs these ten cases in three rounds from a reset each, given by
+  // saturation_case. Cases 0 and 13 go to its channels 0 and 1 in the first round, beside
+  // cases 1 and 3, so that the restart tick's records take all 16 credits.
   task automatic run_saturation();
+    watchdog_cycles = 1300000 * SATURATION_ROUNDS;
+    for (int round = 0; round < SATURATION_ROUNDS; round++) saturation_round(round);
+
+    // Check that the rounds together drove every sum to both limits
+    if (SATURATION_ROUNDS > 1) begin
+      $display("saturation: sums driven to the upper limit %02h, to the lower limit %02h", saturated_high,
+               saturated_low);
+      if (saturated_high != '1 || saturated_low != '1) fail("the rounds left a sum without one of its limits");
+    end
+  endtask
+
+  // Give the top's channel whose saturation case a channel takes in a round, or -1 for none
+  function automatic int saturation_case(int round, int channel);
+    int host_cases[3][4] = '{'{0, 13, 1, 3}, '{5, 7, 9, 11}, '{12, 15, -1, -1}};
+    return PARTITIONS == 1 ? host_cases[round][channel] : channel;
+  endfunction
+
+  task automatic saturation_round(int round);
     bit [31:0] rate = 32'd46684427;
     bit [31:0] carrier_phase[4] = '{32'h0000_0000, 32'h8000_0000, 32'hE000_0000, 32'h6000_0000};
-    bit [CHANNELS-1:0] mask = 16'h9AAA;
-    bit [CHANNELS-1:0] lost_mask = 16'h2001;
+    bit [15:0] saturating = 16'h9AAA;
+    bit [15:0] losing = 16'h2001;
+    bit [CHANNELS-1:0] mask = '0;
+    bit [CHANNELS-1:0] lost_mask = '0;
     localparam int DUMP_SAMPLES = 1023 * 64;
     localparam int LOST_DUMPS = 16;
+    int cases[CHANNELS];
     channel_setup_t setups[CHANNELS];
     int limits[CHANNELS][8];
     longint start;
-    watchdog_cycles = 1300000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      cases[c] = saturation_case(round, c);
+      mask[c] = cases[c] >= 0 && saturating[cases[c]];
+      lost_mask[c] = cases[c] >= 0 && losing[cases[c]];
+    end
+    if (SATURATION_ROUNDS > 1)
+      $display("saturation: round %0d takes the cases of channels %0d, %0d, %0d and %0d", round, cases[0], cases[1],
+               cases[2], cases[3]);
     bring_up(2000);
     wait_epoch_start(20);
     start = epochs.next_start(sample + 1);
 
     // Set up the channels and note the limit that each saturating sum must hold
     for (int c = 0; c < CHANNELS; c++) if (mask[c]) begin
-      int component = (c / 4) % 2;
-      int sign = (c / 2) % 2 ? -1 : 1;
-      bit early = c / 8 == 1;
-      bit overlay = c / 4 == 2;
+      int component = (cases[c] / 4) % 2;
+      int sign = (cases[c] / 2) % 2 ? -1 : 1;
+      bit early = cases[c] / 8 == 1;
+      bit overlay = cases[c] / 4 == 2;
       int pilot_sign = overlay ? -sign : sign;
       setups[c] = random_setup(1'b0, rate);
       setups[c].dump = 10;
@@ -1282,7 +1363,7 @@ module corr_tb;
     set_epoch_length(1000000);
     wait_sample(start + 10 * 1023 * 93);
     for (int c = 0; c < CHANNELS; c++) if (mask[c]) disable_channel(c);
-    wait_sample(start + (LOST_DUMPS + 2) * DUMP_SAMPLES - 3000);
+    if (lost_mask != 0) wait_sample(start + (LOST_DUMPS + 2) * DUMP_SAMPLES - 3000);
     meas_mode = 0;
     $display("saturation: meas_ready high from sample %0d", sample);
     wait_dumps(mask, 1);
@@ -1306,6 +1387,8 @@ module corr_tb;
         int distance = limits[c][i] > 0 ? limit - int'(s.last_sums[i]) : int'(s.last_sums[i]) - limit;
         if (limits[c][i] == 0) continue;
         flags[i] = 1'b1;
+        if (limits[c][i] > 0) saturated_high[i] = 1'b1;
+        else saturated_low[i] = 1'b1;
         if (i >= 6 && distance != 0)
           fail($sformatf("channel %0d sum %0d is %08h, expected the limit %08h", c, i, s.last_sums[i], limit));
         if (i < 6 && (distance <= 0 || distance > 30 * 93 * 18))
@@ -1334,39 +1417,52 @@ module corr_tb;
   // secondary table behind them that lasts past the tick. A channel that starts there without
   // its secondary words correlates with a secondary bit that the model does not have, and the
   // first bit is 1 in partitions 0 and 2 and 0 in partitions 1 and 3, so either value shows.
+  // The host runs the cases of each partition of the top in a round of its own, from a reset.
   task automatic run_beidou_wrap();
+    watchdog_cycles = 100000 * CASE_ROUNDS;
+    for (int round = 0; round < CASE_ROUNDS; round++) begin
+      round_base = round * CHANNELS;
+      beidou_wrap_round();
+    end
+    round_base = 0;
+  endtask
+
+  // Run the top's cases of channels round_base to round_base + CHANNELS - 1, from a reset
+  task automatic beidou_wrap_round();
     int pilot_p[16] = '{0, 2, 5, 11, 1, 0, 7, 10, 8, 9, 0, 6, 4, 2, 3, 0};
     int pilot_end[16] = '{0, 1, 3, 5, 7, 0, 9, 2, 10, 4, 0, 8, 6, 3, 11, 0};
     int secondary_p[16] = '{1808, 1802, 1, 2, 1809, 1807, 3607, 3606, 900, 1800, 1810, 5, 1808, 1803, 17, 2000};
     channel_setup_t setups[CHANNELS];
     bit [31:0] code_phase = $urandom;
-    watchdog_cycles = 100000;
+    if (CASE_ROUNDS > 1)
+      $display("beidou_wrap: cases of channels %0d to %0d", round_base, round_base + CHANNELS - 1);
     bring_up(4000);
     wait_epoch_start(20);
     for (int c = 0; c < CHANNELS; c++) begin
+      int v = round_base + c;
       int first;
       bit restart_bit;
       setups[c] = random_setup(1'b1, TOP_RATE);
       setups[c].code_phase = code_phase;
       setups[c].chip_start = CODE_CHIPS - 80;
-      if (c % 4 == c / 4) begin
+      if (v % 4 == v / 4) begin
         setups[c].pilot_p = 10000;
         setups[c].pilot_w = 243;
       end else begin
-        setups[c].pilot_p = pilot_p[c];
-        setups[c].pilot_w = wrap(pilot_end[c] - pilot_p[c], BDS_LENGTH);
+        setups[c].pilot_p = pilot_p[v];
+        setups[c].pilot_w = wrap(pilot_end[v] - pilot_p[v], BDS_LENGTH);
       end
-      setups[c].data_p = c % 2 ? 12 : BDS_LENGTH;
-      setups[c].data_w = c % 2 ? BDS_LENGTH - 12 : 32 * c + 1 + c / 2;
+      setups[c].data_p = v % 2 ? 12 : BDS_LENGTH;
+      setups[c].data_w = v % 2 ? BDS_LENGTH - 12 : 32 * v + 1 + v / 2;
 
       // Pick w so that a wrong secondary index at the restart shows in the pilot sums
       setups[c].period = SEC_BITS - 1;
-      setups[c].secondary_p = secondary_p[c];
-      setups[c].secondary_w = c % 3 == 0 ? SEC_LENGTH - 1 : $urandom_range(1, SEC_LENGTH - 1);
+      setups[c].secondary_p = secondary_p[v];
+      setups[c].secondary_w = v % 3 == 0 ? SEC_LENGTH - 1 : $urandom_range(1, SEC_LENGTH - 1);
       first = secondary_start_index(0, setups[c].secondary_p);
-      if (c == 8 || c == 14) begin
+      if (v == 8 || v == 14) begin
         setups[c].period = $urandom_range(SEC_BITS - 3);
-        while (!ordinary_advance_shows(setups[c], (c / 4) % 2 == 0))
+        while (!ordinary_advance_shows(setups[c], (v / 4) % 2 == 0))
           setups[c].period = (setups[c].period + 1) % (SEC_BITS - 2);
       end else begin
         forever begin
@@ -1374,7 +1470,7 @@ module corr_tb;
           restart_bit = weil(sec_table, first, w);
           if (restart_bit != weil(sec_table, first - 1, w) && restart_bit != weil(sec_table, first + 1, w) &&
               restart_bit != weil(sec_table, first + SEC_BITS - 1, w) && restart_bit != weil(sec_table, first + SEC_BITS, w) &&
-              restart_bit != ((c / 4) % 2 == 0))
+              restart_bit != ((v / 4) % 2 == 0))
             break;
           setups[c].secondary_w = setups[c].secondary_w % (SEC_LENGTH - 1) + 1;
         end
@@ -1390,8 +1486,8 @@ module corr_tb;
     wait_epoch_start(4000 - 290);
     for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
     send_table(6, sec_table, 0, sec_table.words.size() - 1);
-    $display("beidou_wrap: 16 channels enabled %0d samples before a tick, secondary table reload queued behind",
-             epochs.next_start(sample + 1) - sample);
+    $display("beidou_wrap: %0d channels enabled %0d samples before a tick, secondary table reload queued behind",
+             CHANNELS, epochs.next_start(sample + 1) - sample);
     wait_cfg_done();
     wait_dumps('1, 1);
     repeat (500) @(posedge clk);
@@ -1450,7 +1546,19 @@ module corr_tb;
   // ticks after channel 11 and take the S - 2 write as well, so that it meets every channel
   // position of a partition. Both halves of the step change, so a first step that adds one
   // half of each value shows in the phase records.
+  // The host runs the cases of each partition of the top in a round of its own, from a reset.
   task automatic run_disable();
+    watchdog_cycles = 130000 * CASE_ROUNDS;
+    for (int round = 0; round < CASE_ROUNDS; round++) begin
+      round_base = round * CHANNELS;
+      disable_round();
+    end
+    round_base = 0;
+  endtask
+
+  // Run the top's cases of channels round_base to round_base + CHANNELS - 1, from a reset.
+  // Channel numbers below are those of the top, and slot gives the bench's channel for each.
+  task automatic disable_round();
     localparam int CASES = 6;
     int epoch_samples = 4000;
     channel_setup_t setups[CHANNELS];
@@ -1466,23 +1574,25 @@ module corr_tb;
     longint start_tick;
     longint code_ticks[10:14];
     bit [31:0] new_rates[10:14];
-    watchdog_cycles = 130000;
+    bit [CHANNELS-1:0] dump_mask = '1;
+    if (CASE_ROUNDS > 1) $display("disable: cases of channels %0d to %0d", round_base, round_base + CHANNELS - 1);
     bring_up(epoch_samples);
     wait_epoch_start(20);
     for (int c = 0; c < CHANNELS; c++) begin
-      setups[c] = random_setup(c % 2, TOP_RATE);
+      int v = round_base + c;
+      setups[c] = random_setup(v % 2, TOP_RATE);
       // Keep the offset of the start chip within its 32-chip word, because 2,976 chips are 93
       // whole words
-      if (c % 2 == 0) begin
+      if (v % 2 == 0) begin
         setups[c].code_freq = TOP_RATE - 1024;
         setups[c].chip_start = setups[c].chip_start % 2976;
-        setups[c].pilot_p = setups[c].chip_start + 1 + 6200 + 50 * c;
-        setups[c].data_p = setups[c].chip_start + 1 + 6225 + 50 * c;
+        setups[c].pilot_p = setups[c].chip_start + 1 + 6200 + 50 * v;
+        setups[c].data_p = setups[c].chip_start + 1 + 6225 + 50 * v;
       end
-      if (c >= 4 && c < 4 + CASES) setups[c].code_phase[31:26] = 6'(10 * (c - 4));
+      if (v >= 4 && v < 4 + CASES) setups[c].code_phase[31:26] = 6'(10 * (v - 4));
       configure_channel(c, setups[c]);
       enable_channel(c, setups[c]);
-      send_idle(c);
+      send_idle(v);
       disable_channel(c);
     end
     wait_cfg_done();
@@ -1490,14 +1600,16 @@ module corr_tb;
     wait_epoch_start(epoch_samples - 40);
     for (int c = 0; c < CHANNELS; c++) enable_channel(c, setups[c]);
     wait_cfg_done();
-    for (int c = 10; c <= 14; c++) new_rates[c] = setups[c].code_freq - 32'h0001_1234;
+    for (int v = 10; v <= 14; v++) if (present(v)) new_rates[v] = setups[slot(v)].code_freq - 32'h0001_1234;
 
     // Write CODE_FREQ to channel 10 one sample before its start tick, so that it waits for
     // the first dump. The enables came too late for the tick after them.
-    start_tick = epochs.next_start(epochs.next_start(current_session(10).enable_sample + 1) + 1);
-    wait_sample(start_tick - 3);
-    send_packet(2, 2, CODE_FREQ, '{new_rates[10]});
-    wait_cfg_done();
+    if (present(10)) begin
+      start_tick = epochs.next_start(epochs.next_start(current_session(slot(10)).enable_sample + 1) + 1);
+      wait_sample(start_tick - 3);
+      send_register(slot(10), CODE_FREQ, '{new_rates[10]});
+      wait_cfg_done();
+    end
     wait_started('1);
     for (int c = 0; c < CHANNELS; c++)
       $display("disable: channel %0d enabled %0d samples before a tick", c,
@@ -1508,17 +1620,20 @@ module corr_tb;
     // secondary index has not moved since the start.
     first = current_session(0).first_sample();
     wait_sample(first + 5500);
-    for (int c = 0; c < 4; c++) begin
+    for (int v = 0; v < 4; v++) if (present(v)) begin
+      int c = slot(v);
       channel_session s = current_session(c);
       s.model.advance_to(sample);
       if (setups[c].beidou) setups[c].period = moved_period(setups[c], s.model.period);
       disable_channel(c);
-      send_idle(3 * c);
+      send_idle(3 * v);
     end
-    disable_channel(11);
-    send_idle(40);
-    for (int c = 0; c < 4; c++) start_channel(c, setups[c]);
-    start_channel(11, setups[11]);
+    if (present(11)) begin
+      disable_channel(slot(11));
+      send_idle(40);
+    end
+    for (int v = 0; v < 4; v++) if (present(v)) start_channel(slot(v), setups[slot(v)]);
+    if (present(11)) start_channel(slot(11), setups[slot(11)]);
     wait_cfg_done();
 
     // Write CARRIER_FREQ to channel 1 well before its start tick, so that it is used from the
@@ -1526,43 +1641,46 @@ module corr_tb;
     // first dump. Write CODE_FREQ to channel 11 two samples before the tick, so that it is
     // used from the start.
     restart = epochs.next_start(sample + 1);
-    send_packet(0, 1, CARRIER_FREQ, '{$urandom});
+    if (present(1)) send_register(slot(1), CARRIER_FREQ, '{$urandom});
     wait_sample(restart - 4);
-    send_packet(2, 3, CODE_FREQ, '{new_rates[11]});
+    if (present(11)) send_register(slot(11), CODE_FREQ, '{new_rates[11]});
     wait_sample(restart - 2);
-    send_packet(0, 2, CARRIER_FREQ, '{$urandom});
+    if (present(2)) send_register(slot(2), CARRIER_FREQ, '{$urandom});
     wait_cfg_done();
     code_ticks[10] = start_tick;
     code_ticks[11] = restart;
 
     // Restart channels 12 to 14 one tick apart, each with a CODE_FREQ write two samples
     // before its tick
-    for (int c = 12; c <= 14; c++) begin
+    for (int v = 12; v <= 14; v++) if (present(v)) begin
+      int c = slot(v);
       disable_channel(c);
       send_idle(40);
       start_channel(c, setups[c]);
       wait_cfg_done();
-      code_ticks[c] = epochs.next_start(sample + 1);
-      wait_sample(code_ticks[c] - 4);
-      send_packet(3, c % 4, CODE_FREQ, '{new_rates[c]});
+      code_ticks[v] = epochs.next_start(sample + 1);
+      wait_sample(code_ticks[v] - 4);
+      send_register(c, CODE_FREQ, '{new_rates[v]});
       wait_cfg_done();
-      $display("disable: channel %0d restarted for the tick at sample %0d", c, code_ticks[c]);
+      $display("disable: channel %0d restarted for the tick at sample %0d", c, code_ticks[v]);
     end
 
     // Find the first interval end L of channels 4 to 9 from their models
-    for (int i = 0; i < CASES; i++) begin
-      channel_session s = current_session(4 + i);
+    for (int i = 0; i < CASES; i++) if (present(4 + i)) begin
+      channel_session s = current_session(slot(4 + i));
       s.model.advance_to(sample);
       interval_ends[i] = s.model.interval_end();
       targets[i] = interval_ends[i] + case_offsets[i];
-      $display("disable: channel %0d ends its first interval at sample %0d, %s", 4 + i, interval_ends[i], case_names[i]);
+      $display("disable: channel %0d ends its first interval at sample %0d, %s", slot(4 + i), interval_ends[i],
+               case_names[i]);
     end
 
     // Queue each packet two cycles ahead, so that its header and data word are accepted in
     // the two cycles that follow. The later code phases end their intervals first.
     previous = sample + 1;
     for (int i = CASES - 1; i >= 0; i--) begin
-      int c = 4 + i;
+      int c = slot(4 + i);
+      if (!present(4 + i)) continue;
       if (targets[i] < previous + 2) begin
         fail($sformatf("channel %0d: data word due at sample %0d, too close to the one before at %0d", c, targets[i],
                        previous));
@@ -1571,42 +1689,50 @@ module corr_tb;
       wait_sample(targets[i] - 2);
       case (case_addresses[i])
         CONTROL: disable_channel(c);
-        CODE_FREQ: send_packet(c / 4, c % 4, CODE_FREQ, '{setups[c].code_freq - 32'h0010_0000});
-        default: send_packet(c / 4, c % 4, CARRIER_FREQ, '{$urandom});
+        CODE_FREQ: send_register(c, CODE_FREQ, '{setups[c].code_freq - 32'h0010_0000});
+        default: send_register(c, CARRIER_FREQ, '{$urandom});
       endcase
       previous = targets[i];
     end
     wait_cfg_done();
 
     // Check that every data word landed in its cycle
-    for (int i = 0; i < CASES; i++) begin
-      channel_session s = current_session(4 + i);
+    for (int i = 0; i < CASES; i++) if (present(4 + i)) begin
+      channel_session s = current_session(slot(4 + i));
       longint accepted = case_addresses[i] == CONTROL ? s.stop_sample : s.write_samples.size() > 0 ? s.write_samples[$] : -1;
       if (accepted != targets[i])
-        fail($sformatf("channel %0d: %s accepted at sample %0d, due at %0d", 4 + i, case_names[i], accepted, targets[i]));
+        fail($sformatf("channel %0d: %s accepted at sample %0d, due at %0d", slot(4 + i), case_names[i], accepted,
+                       targets[i]));
     end
 
     // Channel 4 stops before its first dump
-    wait_dumps(~16'h0010, 1);
+    if (present(4)) dump_mask[slot(4)] = 1'b0;
+    wait_dumps(dump_mask, 1);
+
+    // Run five more epochs in a round of the host, so that phase records follow every case,
+    // as the later restarts of the top's run give them
+    if (CASE_ROUNDS > 1) wait_sample(sample + 5 * epoch_samples);
     repeat (500) @(posedge clk);
     check_drained(400);
-    for (int c = 1; c < 3; c++) begin
+    for (int v = 1; v < 3; v++) if (present(v)) begin
+      int c = slot(v);
       channel_session s = current_session(c);
       longint accepted = s.write_samples.size() > 0 ? s.write_samples[0] : -1;
       $display("disable: channel %0d started at sample %0d, CARRIER_FREQ accepted at %0d", c, s.first_sample(), accepted);
-      if (s.first_sample() != restart || (c == 1 && (accepted < 0 || accepted >= restart - 1)) ||
-          (c == 2 && accepted != restart))
+      if (s.first_sample() != restart || (v == 1 && (accepted < 0 || accepted >= restart - 1)) ||
+          (v == 2 && accepted != restart))
         fail($sformatf("channel %0d: the CARRIER_FREQ write missed its place before the start at %0d", c, restart));
     end
 
     // Count the phase records that follow a step with the new CODE_FREQ, which channel 10
     // takes after the first sample of its second interval
-    for (int c = 10; c <= 14; c++) begin
+    for (int v = 10; v <= 14; v++) if (present(v)) begin
+      int c = slot(v);
       channel_session s = current_session(c);
-      longint tick = code_ticks[c];
-      longint due = c == 10 ? tick - 1 : tick - 2;
+      longint tick = code_ticks[v];
+      longint due = v == 10 ? tick - 1 : tick - 2;
       longint accepted = s.write_samples.size() > 0 ? s.write_samples[0] : -1;
-      longint stepped = c == 10 ? s.dump_ends[0] + 1 : s.first_sample();
+      longint stepped = v == 10 ? s.dump_ends[0] + 1 : s.first_sample();
       int phases = 0;
       foreach (s.log_kinds[k]) if (s.log_kinds[k] == 2 && s.log_samples[k] > stepped) phases++;
       $display("disable: channel %0d started at sample %0d, CODE_FREQ accepted at %0d, %0d phase packets after its use",
@@ -1616,11 +1742,11 @@ module corr_tb;
                        due, tick));
       if (phases == 0) fail($sformatf("channel %0d: no phase packet checked after a step with the new CODE_FREQ", c));
     end
-    for (int i = 0; i < CASES; i++) begin
-      channel_session s = current_session(4 + i);
+    for (int i = 0; i < CASES; i++) if (present(4 + i)) begin
+      channel_session s = current_session(slot(4 + i));
       int phases = 0;
       foreach (s.log_kinds[k]) if (s.log_kinds[k] == 2 && s.log_samples[k] > interval_ends[i]) phases++;
-      $display("disable: channel %0d, %s: %0d dumps, %0d phase packets after L checked", 4 + i, case_names[i],
+      $display("disable: channel %0d, %s: %0d dumps, %0d phase packets after L checked", slot(4 + i), case_names[i],
                s.dumps_seen, phases);
     end
   endtask
