@@ -308,7 +308,7 @@ CI_TOP_WORK := $(ROOT)/build/corr_top_ci
 ci-function:
 	@mkdir -p $(CI_SIGNOFF)
 	signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function_top
-	signoff run signoff/corr_part.toml --only lock,design,bench --out $(CI_SIGNOFF)/ci_function_part
+	signoff run signoff/corr_part.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/ci_function_part
 
 ci-early:
 	@mkdir -p $(CI_LOGS)

@@ -66,6 +66,7 @@
       "+test=backpressure",
       "+test=beidou_wrap",
       "+test=disable",
+      "+test=start_writes",
       "+test=saturation"
     ],
     "timescale": "1ns/1ps",

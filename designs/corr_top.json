@@ -63,7 +63,8 @@
       "+test=backpressure",
       "+test=saturation",
       "+test=beidou_wrap",
-      "+test=disable"
+      "+test=disable",
+      "+test=start_writes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -661,7 +661,7 @@ It is written from the specification, not from the RTL.
    * - ``+test=codes``
      - GPS L1C PRN 1 chips against values typed in from the GPS L1C interface specification, and the model's Weil codes of both systems
    * - ``+test=workload``
-     - Sustained traffic on all 16 channels, GPS and BeiDou mixed, at the nominal code rate with ``meas_ready`` high. Prints ``FIGURE channel_samples_per_cycle`` from the sample counts of the dump packets and gives the activity for power. The GPS channels cross the overlay restart at bit 1,799
+     - Sustained traffic on all 16 channels, GPS and BeiDou mixed, at the nominal code rate with ``meas_ready`` high. The nominal CODE_FREQ is written to every channel in the last samples before the start tick. Prints ``FIGURE channel_samples_per_cycle`` from the sample counts of the dump packets and gives the activity for power. The GPS channels cross the overlay restart at bit 1,799
    * - ``+test=tables``
      - Loads of all three tables, reads of every copy and port, and chips of both systems
    * - ``+test=config``
@@ -678,15 +678,20 @@ It is written from the specification, not from the RTL.
      - BeiDou codes with p and (p + w) mod 10,243 in 1 to 11, a stream that restarts at index 10,242 (p = 10,000, w = 243) at a CODE_FREQ of 2^26, a secondary restart at bit 1,799, with the chips on both sides checked against (j + p - 1) mod 3,607 as j returns to 0, an ordinary secondary period end on channels 8 and 14, and every channel enabled 290 samples before a tick with a reload of the secondary table behind it
    * - ``+test=disable``
      - Channels disabled between a table request and its response and enabled again, and channels enabled in the last samples before a tick. The GPS channels run at the highest code rate less 1,024 with insertion points 6,200 to 6,925 chips after the start chip, and the restarted BeiDou channels take a secondary bit index in another byte
+   * - ``+test=start_writes``
+     - Every channel started in turn with epochs of 400 samples, each with a CODE_FREQ data word accepted exactly two cycles before its first sample, which it must use from the start, and the phase records of the following ticks checked
 
 The sign-off bench runs the design as built, with four channels a partition.
+The partition's sign-off runs the same testbench built with the define ``PART_HOST``.
+Its design under test is then a host of the top's own units (``tb/part_host.sv``) around one ``corr_part``, with lanes 1 to 3 of the router, the arbiters and the merge left idle, so the partition stands once and its east snapshot port is the bench's.
+The runs keep the top's cases: ``beidou_wrap`` and ``disable`` take the 16 channel cases in four rounds of four channels, each from a reset, so every case still meets its channel position, and ``saturation`` takes its ten cases in three rounds, with the lost dumps on channels 0 and 1, and fails unless every sum reached both of its limits.
 The highest code rate with five channels is run by ``make rate-sim``, a bench of its own that places ``corr_part`` with ``CHANNELS`` = 5 beside the top's BeiDou table arbiter, the table loader and the kit's SRAM models at a CODE_FREQ of 2^26.
 All 20 streams of the port request their next word at the same carry into chip 0, and the one-chip last word of p = 10,000 and w = 243, or a stream that restarts at index 10,242, is served last.
 It fails when a word is not held two cycles before the first chip that reads it, when a late flag is set, or when a chip or packet differs from the reference model.
 
 The saturation run also holds ``meas_ready`` low across 17 dump intervals of channels 0 and 13 and requires the next dump packet of each to report exactly 16 lost dumps.
 With epochs of at least 300 samples, every run requires a channel enabled 300 or more samples before an epoch tick to start at that tick, and accepts that tick or the next one for an enable 32 to 299 samples before it. The rule is waived while a load of a table that the channel reads is accepted between the enable and the tick.
-Every run measures the feedthrough latency from the top's west port to its east port and fails above 5 cycles.
+Every run measures the feedthrough latency from the west snapshot port to the east one and fails above 5 cycles (4 cycles in the top, 1 in the partition's build).
 
 The project's own make targets cover the floorplan and scan rules (``make check-floorplan``), the scan shift simulation through every chain (``make scan-sim``), the four-state reset simulation in Icarus (``make reset-sim``), the latency simulation (``make latency-sim``), flat timing of both levels (``make flat-timing``), placed timing (``make part-timing`` and ``make top-timing``) and the checks of CI (``make ci``).
 The latency simulation binds a monitor into the bench at every partition's table ports and feedthrough stage. It fails when a table read without contention takes more than 5 cycles, from the request at the partition port to the word registered inside the partition, or when any of the 12 pairs of partition and table is not read without contention.

@@ -880,6 +880,7 @@ module corr_tb;
     longint window_start = 0;
     longint window_end = -1;
     longint counted = 0;
+    longint start_tick;
     watchdog_cycles = 220000;
     bring_up(8184);
     wait_epoch_start(20);
@@ -891,9 +892,23 @@ module corr_tb;
       setups[c].period = SEC_BITS - 1;
       setups[c].overlay_state[10] = setups[c].overlay_state[9];
       setups[c].overlay_init[10] = ~setups[c].overlay_state[9];
+      setups[c].code_freq = NOMINAL_RATE - 32'h0001_0000;
       start_channel(c, setups[c]);
     end
     wait_cfg_done();
+
+    // Write the nominal CODE_FREQ to every channel in the last samples before the start tick,
+    // where a channel that is enabled but not started must use it from its first sample
+    start_tick = epochs.next_start(sample + 1);
+    wait_sample(start_tick - 4 * CHANNELS - 20);
+    for (int c = 0; c < CHANNELS; c++) begin
+      setups[c].code_freq = NOMINAL_RATE;
+      send_register(c, CODE_FREQ, '{NOMINAL_RATE});
+    end
+    wait_cfg_done();
+    $display("run: nominal CODE_FREQ written to %0d channels, the last %0d samples before the start tick", CHANNELS,
+             start_tick - sample);
+    if (start_tick - sample < 2) fail("the CODE_FREQ writes ran into the start tick");
     wait_started('1);
     wait_dumps('1, 2);
 
@@ -1751,6 +1766,41 @@ module corr_tb;
     end
   endtask
 
+  // Start every channel with a CODE_FREQ data word accepted two cycles before its first
+  // sample, the latest cycle at which the interface has the channel use it from the start.
+  // The short epochs give phase records of every channel soon after each start.
+  task automatic run_start_writes();
+    localparam int EPOCH_SAMPLES = 400;
+    channel_setup_t setups[CHANNELS];
+    watchdog_cycles = 40000;
+    bring_up(EPOCH_SAMPLES);
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint tick;
+      longint accepted;
+      channel_session s;
+      setups[c] = random_setup(c % 2, TOP_RATE - 32'h0002_0000);
+      wait_epoch_start(20);
+      start_channel(c, setups[c]);
+      wait_cfg_done();
+      tick = epochs.next_start(sample + 1);
+      wait_sample(tick - 4);
+      setups[c].code_freq = TOP_RATE - 32'h0000_4321;
+      send_register(c, CODE_FREQ, '{setups[c].code_freq});
+      wait_cfg_done();
+      s = current_session(c);
+      accepted = s.write_samples.size() > 0 ? s.write_samples[$] : -1;
+      $display("start_writes: channel %0d, CODE_FREQ accepted at sample %0d, start tick %0d", c, accepted, tick);
+      if (accepted != tick - 2) fail($sformatf("channel %0d: CODE_FREQ accepted at sample %0d, due at %0d", c, accepted,
+                                               tick - 2));
+    end
+    wait_started('1);
+
+    // Take three more ticks of phase records
+    wait_sample(sample + 3 * EPOCH_SAMPLES);
+    repeat (500) @(posedge clk);
+    check_drained(400);
+  endtask
+
   // ---------------------------------------------------------------
   // Main sequence
 
@@ -1779,6 +1829,7 @@ module corr_tb;
       "saturation": run_saturation();
       "beidou_wrap": run_beidou_wrap();
       "disable": run_disable();
+      "start_writes": run_start_writes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
