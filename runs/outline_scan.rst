@@ -80,14 +80,9 @@ Bench
 -----
 
 The partition's mutant survivor 15 inverts a feedthrough data bit in the module, so in all four partitions, and the top's east port shows the right value.
-The bench now compares each partition's east snapshot port with the beat it took one cycle before (commit d457f84).
-With data bit 21 inverted in ``feedthrough.sv`` it fails at once:
-
-.. code-block:: text
-
-   ERROR cycle 2 sample 0: snapshot beat 3aff at u_part0's east port, expected 3aff (bits differing 200000)
-
-``signoff run signoff/corr_part.toml --only mutants`` at d457f84 then caught 26 of 30 in the all draw (survivors 7, 14, 21 and 29), which meets the bar of 26.
+A check of each partition's east snapshot port inside the top (commit d457f84) caught it, and ``signoff run signoff/corr_part.toml --only mutants`` then caught 26 of 30 in the all draw.
+That check reached inside the design, which sign-off's design check does not allow, and the top's mutant build failed on its hierarchical names, so it was taken out again (commit b71c1e6).
+The partition's bench was then built on its own (commit e5b0a30, section Sign-off with the partition's own bench below).
 
 Run r16
 -------
@@ -111,10 +106,64 @@ Also on run ``r16``: ``make signoff-scan`` (20 chains, 37,544 flops, 2,408 rando
 
 Open and weak after run ``r16``:
 
-- The partition's mutant bar (25 of 30 against 26), and with it the top's levels check (signoff/pending, corr_part:mutants and corr_top:levels).
+- The partition's mutant bar (25 of 30 against 26), and with it the top's levels check (signoff/pending, corr_part:mutants and corr_top:levels). Met by the partition's own build of the bench (section below).
 - The four nets that feed the partitions' scan_en pins are routed mostly on met1 (u_part3's: 1,906 of 2,509 um); the budget is met with more than 5.5 ns to spare.
 - The ECO stage's shift-mode repair reports a repair error and goes on; none occurred in run ``r16``.
 - The partition's outline has 722 um2 of room under its goal at 50.4%; a larger cell area would need the outline again.
+
+Sign-off with the partition's own bench
+---------------------------------------
+
+The partition's sign-off ran the top's testbench with the whole top as the design under test, so the mutants check, which mutates the module, changed all four partitions at once.
+Survivor 15 of the partition's all draw, data bit 21 of the feedthrough register inverted, is then inverted four times in series and the top's east port shows the right beat.
+The partition's bench is now the same testbench built with ``PART_HOST`` (commit e5b0a30): one ``corr_part`` in a host of the top's own units, with lanes 1 to 3 idle, so the partition stands once and its east snapshot port is the bench's.
+The cases that need the top's 16 channels run in rounds of four from a reset each, and saturation checks that every sum reached both limits; with case 15 taken out of its rounds that check failed (``BENCH FAIL``).
+Without the define the top's bench gives the same run logs as before, apart from timing lines.
+
+With the mutant of survivor 15 on, ``test=codes`` now fails at once:
+
+.. code-block:: text
+
+   snapshot beat 13ba0b702072d at the east port, expected 13ba0b722072d
+
+Both levels were judged again on run ``r16``'s layouts, views and manifest, unchanged, at e5b0a30 and once more at a968196, which adds the ``start_writes`` run (``make signoff-part-run`` and ``make signoff-top-run`` in the run's checkout). The table gives the judgement at a968196:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (8238637, 73354fb)
+     - After (a968196)
+   * - ``corr_part`` verdict
+     - SIGNOFF OPEN, 28 passed, mutants open
+     - SIGNOFF PASS, 29 passed
+   * - ``corr_part`` mutants, all and control draws
+     - 25 of 30, 19 of 20
+     - 26 of 30 (survivors 7, 14, 21 and 29), 19 of 20 (survivor 92)
+   * - ``corr_part`` coverage, lines and branches
+     - 99.4%, 99.4%
+     - 99.39%, 99.42%
+   * - ``corr_part`` bench runs
+     - 49 s (loaded)
+     - 39.3 s beside a CI run (32.6 s quiet)
+   * - ``corr_part`` power at the workload
+     - 70.572 mW
+     - 70.568 mW
+   * - ``corr_top`` verdict
+     - SIGNOFF OPEN, 30 passed, levels open
+     - SIGNOFF PASS, 31 passed
+   * - ``corr_top`` mutants, all and control draws
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+Every layout figure of both levels is unchanged (setup +0.094 ns and +1.989 ns at ss, hold +0.112 ns and +0.072 ns at ff, static IR drop 0.0105% and 0.566%).
+The partition's second draw (``--seed 2``) with the new bench catches 26 of 30 and 19 of 20; its survivor 4 (bit 1 of the upper limit of sum 2 in channel 1) shows that the saturation rounds drive each limit at only one or two channel positions (signoff/pending, saturation_instances).
+The saturation run is the longest, 17.9 s of the partition's 29.9 s, so more rounds would pass the 40 s of the bench.
+
+The top's second draw at the same RTL left mutant 97, a code NCO's ``running`` stuck at 1 in ``hold_write`` (``u_part1`` channel 2), which delays a CODE_FREQ write to a stopped channel by one cycle.
+Only a data word accepted exactly two cycles before the first sample shows it, and the disable run places such writes on channels 10 to 14 alone.
+The ``start_writes`` run (commit a968196) starts every channel in turn with that write, and it catches mutant 97 (top seed 2: 22 of 30 and 15 of 20, was 22 of 30 and 14 of 20).
+Measured on a quiet machine at a968196, the top's runs take 63.2 s together (saturation 29.9 s) and the partition's 32.6 s, so the top's bench is over the 40 s that signoff asks for (signoff/pending, bench_time).
 
 .. image:: corr_part_routed.png
    :width: 400

@@ -389,3 +389,13 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 208,051 (top), 565,297 (partition)
      - :doc:`outline_scan`
+   * - ``r16`` judged again with the partition's own build of the bench
+     - e5b0a30 and a968196, on run ``r16``'s layouts and views
+     - sign-off: SIGNOFF PASS on both levels (partition mutants 26 of 30)
+     - +1.989 (top), +0.094 (partition)
+     - 0
+     - +0.072 (top), +0.112 (partition)
+     - 0
+     - 0
+     - 208,051 (top), 565,297 (partition)
+     - :doc:`outline_scan`
