@@ -202,7 +202,7 @@ PART_ECO_RESULTS := $(PART_WORK)/results/sky130hd/corr_part/eco
 PART_FINAL_ABSTRACT := $(PART_WORK)/abstract
 PART_CTS_ABSTRACT := $(PART_WORK)/abstract_cts
 $(eval $(call stamp_rule,$(PART_WORK)/stamps/abstract.sum,$(call stamp_files,$(ROOT)/constraints/corr_part_func.sdc \
-	$(addprefix $(ROOT)/flow/scripts/,part_abstract.tcl part_abstract_antenna.tcl kit_extraction.tcl)),))
+	$(addprefix $(ROOT)/flow/scripts/,part_abstract.tcl pin_antenna.tcl kit_extraction.tcl)),))
 
 $(PART_FINAL_ABSTRACT)/corr_part_fast.lib: $(PART_ECO_RESULTS)/6_final.gds $(PART_WORK)/stamps/abstract.sum
 	$(MAKE) PART_VARIANT=eco PART_ABSTRACT_DIR=$(PART_FINAL_ABSTRACT) PART_ABSTRACT_STAGE=6_final \

@@ -20,6 +20,9 @@ TOP_PART_GDS      ?= $(wildcard $(TOP_PROJECT_DIR)/build/corr_part/results/sky13
 # SRAM macros
 TOP_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TOP_SRAMS    ?= sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+# Run-time copies of the SRAM LEFs with a gate area on each input
+TOP_SRAM_LEF_DIR ?= $(TOP_PROJECT_DIR)/build/sram_lef
+TOP_SRAM_LEFS    ?= $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_LEF_DIR)/$(m).lef)
 
 # SRAM row west to east, wrappers and their masters
 TOP_SRAM_ORDER    ?= u_bds_a u_gps_a u_sec u_gps_b u_bds_b

@@ -10,8 +10,7 @@ include $(dir $(DESIGN_CONFIG))common.mk
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
 export SDC_FILE      = $(TOP_SDC_FILE)
 
-# SRAM views of the PDK
-TOP_SRAM_LEFS = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lef/$(m).lef)
+# SRAM views of the PDK, the LEFs with the gate areas that the kit's lack
 TOP_SRAM_LIBS = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 
 export ADDITIONAL_LEFS = $(TOP_SRAM_LEFS) $(TOP_PART_LEF)
@@ -90,3 +89,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_global_route.tcl
 # detailed routing, so that no clock net is routed again off its layers
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/antenna_jumpers.tcl
+# Jumpers down to 70% of each ratio, since the wires inside a partition or an
+# SRAM add to the top's wires on the same net
+export ANTENNA_JUMPER_MARGIN = 30

@@ -67,10 +67,18 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum
 	rm -f $(TOP_RESULTS)/1_*
 	$(MAKE) top-synth
 
-top-floorplan: | $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_STAMPS)/floorplan.sum
+# Copy the SRAM LEFs with a gate area on each input
+# The kit's LEFs state no antenna areas, so check_antennas would see the top's
+# wires into an SRAM end on no gate, while the GDS has gates behind them.
+# The area, 0.06 um2, lies below any input gate of the cell library, so the
+# ratios that it gives err on the high side.
+$(TOP_SRAM_LEF_DIR)/%.lef: $(TOP_SRAM_DIR)/lef/%.lef $(TOP_PROJECT_DIR)/scripts/lef_gate_areas.tcl
+	tclsh $(TOP_PROJECT_DIR)/scripts/lef_gate_areas.tcl $< $@ 0.06
+
+top-floorplan: | $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_STAMPS)/floorplan.sum $(TOP_SRAM_LEFS)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_STAMPS)/floorplan.sum
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_STAMPS)/floorplan.sum $(TOP_SRAM_LEFS)
 	$(MAKE) top-floorplan
 
 top-place: | $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sum

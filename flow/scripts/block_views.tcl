@@ -46,71 +46,20 @@ if {"lef" in $views} {
     write_abstract_lef -bloat_occupied_layers $lef
     progress "wrote [file tail $lef]"
 
-    # Gather the antenna areas of every master pin
-    # The abstract LEF has no antenna values, so the next level's antenna
-    # repair and checks would see its wires end on a pin with no gate and no
-    # diffusion behind it.
-    set gate_area [dict create]
-    set diff_area [dict create]
-    foreach file [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef {*}$::env(VIEWS_LEFS)] {
-        set stream [open $file]
-        set macro ""
-        set pin ""
-        while {[gets $stream line] >= 0} {
-            if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} continue
-            if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
-            if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
-                dict set gate_area $macro/$pin $area
-            }
-            if {[regexp {^\s*ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} {
-                dict set diff_area $macro/$pin $area
-            }
-        }
-        close $stream
-    }
-
-    # Sum the areas on each port net
-    set pin_lines [dict create]
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set gate 0.0
-        set diff 0.0
-        foreach iterm [$net getITerms] {
-            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-            if {[dict exists $gate_area $key]} { set gate [expr {$gate + [dict get $gate_area $key]}] }
-            if {[dict exists $diff_area $key]} { set diff [expr {$diff + [dict get $diff_area $key]}] }
-        }
-        set lines {}
-        if {$gate > 0} { lappend lines [format "    ANTENNAGATEAREA %.6f ;" $gate] }
-        if {$diff > 0} { lappend lines [format "    ANTENNADIFFAREA %.6f ;" $diff] }
-        dict set pin_lines [$bterm getName] $lines
-    }
-
-    # Write the areas after each pin's DIRECTION line
+    # State the antenna areas of the pins
+    # The abstract LEF has none, so the next level's repair and checks would
+    # see its wires end on a pin with no gate behind it.
+    source [file join [file dirname [info script]] pin_antenna.tcl]
+    set cell_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+    lassign [annotate_pin_antennas $lef [list $cell_lef {*}$::env(VIEWS_LEFS)]] annotated pins stated dropped
     set stream [open $lef]
-    set text [split [read $stream] \n]
+    set text [read $stream]
     close $stream
-    set patched {}
-    set pin ""
-    set annotated 0
-    foreach line $text {
-        lappend patched $line
-        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
-        if {[regexp {^\s*DIRECTION\s} $line] && $pin ne "" && [dict exists $pin_lines $pin]} {
-            set lines [dict get $pin_lines $pin]
-            if {[llength $lines]} {
-                lappend patched {*}$lines
-                incr annotated
-            }
-            set pin ""
-        }
-    }
     set stream [open $lef w]
     puts $stream "# $title, abstract"
-    puts -nonewline $stream [join $patched \n]
+    puts -nonewline $stream $text
     close $stream
-    progress "antenna areas on $annotated of [dict size $pin_lines] signal pins"
+    progress "antenna areas on $annotated of $pins signal pins, diffusion stated on $stated and left out on $dropped"
 }
 
 # Write the netlist

@@ -34,7 +34,15 @@ file mkdir $::env(ABSTRACT_DIR)
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/corr_part.lef
     puts "part_abstract: wrote corr_part.lef"
-    source [file join [file dirname [info script]] part_abstract_antenna.tcl]
+
+    # State the antenna areas of the pins
+    # The abstract LEF has none, so the top's repair and checks would see its
+    # wires end on a pin with no gate behind it.
+    source [file join [file dirname [info script]] pin_antenna.tcl]
+    set cell_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+    lassign [annotate_pin_antennas $::env(ABSTRACT_DIR)/corr_part.lef [list $cell_lef]] annotated pins stated dropped
+    puts "part_abstract: antenna areas on $annotated of $pins signal pins,\
+        diffusion stated on $stated and left out on $dropped"
 }
 
 # Extract the routed block as sign-off and the hand-off views do, else take
