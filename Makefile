@@ -268,7 +268,7 @@ signoff-judge:
 	$(MAKE) -j4 signoff-part-run signoff-floorplan reset-sim latency-sim
 	$(MAKE) rate-sim stop-sim
 	$(MAKE) -j2 signoff-top-run signoff-scan
-	$(MAKE) -j2 signoff-flat signoff-report
+	$(MAKE) -j2 signoff-flat signoff-report gds-antenna
 	@echo "signoff: both levels built, judged and checked"
 
 signoff-part-run:
@@ -289,6 +289,27 @@ signoff-flat:
 
 signoff-report:
 	$(MAKE) TOP_REPORT_RESULTS=$(TOP_ECO_RESULTS) TOP_REPORT_SIGNOFF=$(ROOT)/build/signoff/corr_top top-report
+
+# Antenna check of each level's GDS
+# check_antennas sees a partition or an SRAM only through its LEF, so the
+# final GDS of each level, with the metal and gates inside every macro, is
+# measured as well. The partition's metal adds to the top's wires on the nets
+# that cross its pins.
+GDS_ANTENNA_OUT := $(ROOT)/build/gds_antenna
+.PHONY: gds-antenna gds-antenna-part gds-antenna-top gds-antenna-case
+
+gds-antenna:
+	$(MAKE) gds-antenna-part
+	$(MAKE) gds-antenna-top
+
+gds-antenna-part:
+	$(ROOT)/scripts/gds_antenna.sh $(PART_ECO_RESULTS)/6_final.gds corr_part $(GDS_ANTENNA_OUT)/corr_part 4
+
+gds-antenna-top:
+	$(ROOT)/scripts/gds_antenna.sh $(TOP_ECO_RESULTS)/6_final.gds corr_top $(GDS_ANTENNA_OUT)/corr_top 4
+
+gds-antenna-case:
+	$(ROOT)/tests/cases/gds_antenna/run_cases.sh $(ROOT)/build/gds_antenna_cases
 
 signoff:
 	$(MAKE) signoff-build
@@ -348,6 +369,8 @@ ci:
 	$(MAKE) stop-sim-case
 	@echo "ci: scan shift simulation of the CI partition"
 	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim
+	@echo "ci: GDS antenna check cases"
+	$(MAKE) gds-antenna-case
 	@echo "ci: scan shift simulation cases"
 	$(MAKE) SCAN_ODB=$(CI_RESULTS)/4_cts.odb DFT_WORK=$(ROOT)/build/dft_ci scan-sim-case
 	@echo "ci: PASS"
