@@ -21,7 +21,7 @@ The text views are committed under views/, and views/MANIFEST.rst lists the size
      - ``LEVEL.gds``
      - no, listed in the manifest
    * - Abstract
-     - ``LEVEL.lef``, with the antenna areas of every signal pin
+     - ``LEVEL.lef``, with the antenna areas of every signal pin (Antenna areas below)
      - yes
    * - Timing model
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``, each written in a session that loads one corner only, with ``scan_en`` free, so that each carries the setup and hold of ``scan_en`` to the scan flops and clock gates
@@ -40,6 +40,16 @@ Each constraint file stands alone and needs no file of the sign-off tool.
 The partition's files give the budget reference as a number for each corner, and the top's files give it as the clock pin of one top register (``-reference_pin``), the one that the sign-off procedure picked for the mean arrival.
 The text views of both levels are committed from run ``r16``.
 Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r16`` it equals sign-off in both modes at ss and ff at both levels (difference under 0.0001 ns; top func setup at ss +1.989 ns).
+
+Antenna areas
+-------------
+
+The LEF of each level states, for every signal pin, the gate area of the cells on its net inside the block, and 0.06 um2 for an input with no gate behind it.
+It states the diffusion area of the drivers and diodes on the net only where the net's wires inside the block stay on or below the pin's layer, because a diffusion protects your wires only from the metal that joins it.
+Where a pin states no diffusion, your antenna repair must protect the wires to that pin by itself.
+The metal inside the block is not stated, because OpenROAD's check_antennas does not read partial metal areas from a macro LEF.
+That metal adds to your wires on the same net, so repair the nets into a block pin with margin (the top repairs its jumpers to 70% of each ratio) and measure the merged GDS with ``make gds-antenna``, which counts the metal and gates inside every macro.
+The top's flow and sign-off read copies of the PDK's SRAM LEFs in which every input has a gate area of 0.06 um2, which ``scripts/lef_gate_areas.tcl`` writes at run time, because the PDK's LEFs state no antenna areas.
 
 Placing the partition
 ---------------------
@@ -398,10 +408,10 @@ The top's SDC derates the SRAM cells by at least 10% on both sides, and at ss by
 At ff the early derate is 0.6, because the same cells are 0.64 to 0.73 times as fast there.
 
 The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition.
-The top's flow and its sign-off read the PDK's own SRAM views unchanged.
+The top's flow and its sign-off read the PDK's own SRAM timing views unchanged.
 Each of these pins is driven by a ``clkinv_16`` that stands beside it, fed by a second ``clkinv_16`` and a ``buf_8`` beside that, so the chain keeps the polarity and gives the pin a sharp edge whatever edge arrives at the ``buf_8``.
 The three cells are placed at the floorplan and fixed, and the two ``clkinv_16`` cells and the three short nets are marked dont_touch, so no later repair changes them.
-The PDK LEF gives the SRAM inputs no antenna gate area, so the antenna checks do not see these pins as gates, and the nets to them are a few microns long.
+The nets from the last inverters to these pins are a few microns long, and each inverter's diffusion joins its net below the pin's metal.
 Run ``r16``, whose floorplan places the last inverters of all pins before the other stages, measured at most 0.0391 ns at ss, 0.0260 ns at tt and 0.0199 ns at ff, and setup and hold slacks of at least +4.188 ns and +0.310 ns at these pins (``make top-report``).
 
 Open items

@@ -9,7 +9,7 @@ ECO_SPEF_DIR := $(PART_WORK)/objects/sky130hd/corr_part/eco/parasitics
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=eco
 ECO_RUN = ECO_SOURCE_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	ECO_SDC_FILE=$(ROOT)/constraints/corr_part_func.sdc ECO_SHIFT_SDC_FILE=$(ROOT)/constraints/corr_part_shift.sdc ECO_TYPICAL_LIBS= ECO_EDITS= ECO_ANTENNA_HOOK= \
+	ECO_SDC_FILE=$(ROOT)/constraints/corr_part_func.sdc ECO_SHIFT_SDC_FILE=$(ROOT)/constraints/corr_part_shift.sdc ECO_TYPICAL_LIBS= ECO_EDITS=$(ROOT)/flow/scripts/part_eco_edits.tcl ECO_ANTENNA_HOOK= \
 	ECO_ROUTE_HOOK=$(ROOT)/flow/scripts/part_global_route.tcl ECO_PADDING_HOOK=$(ROOT)/flow/scripts/cell_padding.tcl \
 	$(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl
 
@@ -20,7 +20,7 @@ part-eco: $(ECO_RESULTS)/6_final.gds
 part-eco-parasitics: $(ECO_SPEF_DIR)/slow.spef
 
 $(eval $(call stamp_rule,$(PART_WORK)/stamps/eco/repair.sum,$(call stamp_files,$(ROOT)/flow/corr_part/eco.mk \
-	$(addprefix $(ROOT)/flow/scripts/,eco.tcl part_global_route.tcl cell_padding.tcl) $(ROOT)/constraints/corr_part_func.sdc \
+	$(addprefix $(ROOT)/flow/scripts/,eco.tcl part_eco_edits.tcl part_global_route.tcl cell_padding.tcl) $(ROOT)/constraints/corr_part_func.sdc \
 	$(ROOT)/constraints/corr_part_shift.sdc),))
 
 # Extract the source database at each corner

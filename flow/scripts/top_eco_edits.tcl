@@ -3,6 +3,39 @@
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
+# Take the partition's pin antenna areas from its final abstract
+# The database holds the partition master of the abstract after the clock
+# tree, whose pins state the gates of an unrouted block: scan_en stated
+# 1.485 um2 there, where the routed partition has one 0.126 um2 hold buffer
+# behind the pin, and the merged GDS of run r17 measured 11.9 times the
+# ratios that check_antennas gave on the scan_en feeds. Each pin's antenna
+# model is replaced by the final abstract's areas, so that this stage's
+# repair and sign-off's check see the routed partition.
+set part_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */corr_part.lef]
+if {$part_lef eq ""} { error "top_eco: no corr_part.lef among ADDITIONAL_LEFS" }
+set stream [open $part_lef]
+set pin ""
+set part_areas [dict create]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { dict set part_areas $pin {0.0 0.0} }
+    if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} { dict set part_areas $pin [list $area [lindex [dict get $part_areas $pin] 1]] }
+    if {[regexp {^\s*ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} { dict set part_areas $pin [list [lindex [dict get $part_areas $pin] 0] $area] }
+}
+close $stream
+set part_master [[ord::get_db] findMaster corr_part]
+set updated 0
+foreach mterm [$part_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    if {![dict exists $part_areas $name]} { error "top_eco: pin $name of corr_part is not in $part_lef" }
+    lassign [dict get $part_areas $name] gate diff
+    set model [$mterm createDefaultAntennaModel]
+    if {$gate > 0} { $model addGateAreaEntry $gate }
+    if {$diff > 0} { $mterm addDiffAreaEntry $diff }
+    incr updated
+}
+puts "top_eco: antenna areas of $updated corr_part pins taken from [file tail [file dirname $part_lef]]/corr_part.lef"
+
 # Rename nets that share a name with an instance
 # A SPEF name map gives both the same index, and sign-off's extraction then
 # left such nets without parasitics (93 nets of run r3, the buffer nets of the
