@@ -38,8 +38,8 @@ The text views are committed under views/, and views/MANIFEST.rst lists the size
 
 Each constraint file stands alone and needs no file of the sign-off tool.
 The partition's files give the budget reference as a number for each corner, and the top's files give it as the clock pin of one top register (``-reference_pin``), the one that the sign-off procedure picked for the mean arrival.
-The text views of both levels are committed from run ``r16``.
-Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r16`` it equals sign-off in both modes at ss and ff at both levels (difference under 0.0001 ns; top func setup at ss +1.989 ns).
+The text views of both levels are committed from run ``r17``.
+Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r16`` it equals sign-off in both modes at ss and ff at both levels (difference under 0.0001 ns; top func setup at ss +1.989 ns); it has not been run on the views of run ``r17``.
 
 Antenna areas
 -------------
@@ -417,8 +417,11 @@ Run ``r16``, whose floorplan places the last inverters of all pins before the ot
 Open items
 ----------
 
-Both levels give SIGNOFF PASS on run ``r16``.
-These items stay open, each with its figure in signoff/pending, and none of them is a sign-off check:
+Run ``r16`` gave SIGNOFF PASS at both levels.
+Run ``r17``, whose views are committed, gives SIGNOFF OPEN at both levels.
+The partition's drivers of the east feedthrough buffers break the slew limit on 7 pins (worst 1.674 ns against 1.5 at ss) and the capacitance limit on 4 (worst 222.3 fF against 198.7), and the top's levels check follows the partition.
+Three pieces of the top's merged GDS stay over their antenna ratio (``make gds-antenna``, worst met2 486.9 against 400), each on a net into a partition pin.
+These items stay open as well, each with its figure in signoff/pending, and none of them is a sign-off check:
 
 - Detailed routing moves some of the top's clock tree nets onto met1 and met2 (5.4% and 7.8% of the tree wiring); the clock pin slew, the port skew and the arrival at the partitions are met.
 - The nets that feed the partitions' ``scan_en`` pins run mostly on met1 (1,906 of 2,509 um to ``u_part3``); ``scan_en`` still reaches the partitions 13.8 to 14.4 ns after the clock edge at ss against 20.0 ns.

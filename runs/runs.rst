@@ -399,3 +399,13 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 208,051 (top), 565,297 (partition)
      - :doc:`outline_scan`
+   * - ``corr_part`` and ``corr_top`` ``r17``, antenna areas of the SRAM and partition pins, feedthrough buffers and the top's pin areas from the final abstract
+     - b0cb14a from an empty build folder, ECO stages again at c318346; judged at c318346
+     - sign-off: SIGNOFF OPEN on both levels (partition electrical, 7 slew and 4 capacitance pins; top levels, which follows the partition); ``make gds-antenna``: partition 0, top 3 pieces (498 in the first build)
+     - +1.690 (top), +0.079 (partition)
+     - 0
+     - +0.052 (top), +0.116 (partition)
+     - 0
+     - 0
+     - 208,126 (top), 568,675 (partition)
+     - :doc:`antenna`

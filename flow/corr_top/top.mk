@@ -59,7 +59,7 @@ $(TOP_WORK)/outline.mk: $(TOP_PART_LEF) $(TOP_STAMPS)/outline.sum
 # stamp or the database before it. The partition abstract is no prerequisite
 # of synthesis, since the ECO stage reads a newer one: make signoff starts
 # the top again when its abstract after the clock tree changes.
-top-synth: | $(TOP_STAMPS)/synth.sum
+top-synth: | $(TOP_STAMPS)/synth.sum $(TOP_SRAM_LEFS)
 	$(TOP_ORFS) synth
 
 # The flow's own synthesis rule goes by dates, so its results are removed

@@ -2,13 +2,11 @@
 
 # Buffer every feedthrough pin beside the pin
 # The bus runs about 460 um on met3 from the midway register to each east pin
-# and about 230 um from each west pin to its first gate. The partition's own
-# antenna check sees no gate on the east wires and only its own metal on the
-# west ones, but at the top a west pin's gates and the east wire of the
-# neighbour join across the channel: the merged GDS of run r17 measured met3
-# side-area ratios up to 9,747 against 3,821 at those gates. With a buffer at
-# each pin, the long wires end on gates and drivers inside the partition, where
-# its own repair sees them, and the nets across the edge are a few microns long.
+# and about 230 um from each west pin to its first gate. At the top a west
+# pin's gates and the neighbour's east wire join into one met3 piece, which
+# neither partition's antenna check sees. With a buffer at each pin, the long
+# wires end on gates and drivers inside the partition, where its own repair
+# sees them, and the nets across the channel are a few microns long.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set inset 4.0

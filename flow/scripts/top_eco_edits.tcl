@@ -5,12 +5,11 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # Take the partition's pin antenna areas from its final abstract
 # The database holds the partition master of the abstract after the clock
-# tree, whose pins state the gates of an unrouted block: scan_en stated
-# 1.485 um2 there, where the routed partition has one 0.126 um2 hold buffer
-# behind the pin, and the merged GDS of run r17 measured 11.9 times the
-# ratios that check_antennas gave on the scan_en feeds. Each pin's antenna
-# model is replaced by the final abstract's areas, so that this stage's
-# repair and sign-off's check see the routed partition.
+# tree, whose pins state the gates of the unrouted partition, before its hold
+# and repair buffers (scan_en states 1.485 um2 there and 0.126 um2 in the
+# final abstract). Each pin's antenna model is replaced by the final
+# abstract's areas, so that this stage's repair and sign-off's check see the
+# routed partition.
 set part_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */corr_part.lef]
 if {$part_lef eq ""} { error "top_eco: no corr_part.lef among ADDITIONAL_LEFS" }
 set stream [open $part_lef]
