@@ -421,6 +421,7 @@ Run ``r16`` gave SIGNOFF PASS at both levels.
 Run ``r17``, whose views are committed, gives SIGNOFF OPEN at both levels.
 The partition's drivers of the east feedthrough buffers break the slew limit on 7 pins (worst 1.674 ns against 1.5 at ss) and the capacitance limit on 4 (worst 222.3 fF against 198.7), and the top's levels check follows the partition.
 Three pieces of the top's merged GDS stay over their antenna ratio (``make gds-antenna``, worst met2 486.9 against 400), each on a net into a partition pin.
+Flat timing of run ``r17`` fails: ``u_part2`` and ``u_part3`` are clocked about 0.50 ns after the top registers' mean at ss against 0.15 ns, and seven of their port groups miss the hold budget outside the partition.
 These items stay open as well, each with its figure in signoff/pending, and none of them is a sign-off check:
 
 - Detailed routing moves some of the top's clock tree nets onto met1 and met2 (5.4% and 7.8% of the tree wiring); the clock pin slew, the port skew and the arrival at the partitions are met.
