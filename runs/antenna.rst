@@ -105,7 +105,7 @@ The partition's sign-off gives SIGNOFF OPEN with these two rows in signoff/pendi
 
 Flat timing of run ``r17`` (``make signoff-flat``) fails in both modes: the registers of ``u_part2`` and ``u_part3`` are clocked +0.503 and +0.498 ns from the top registers' mean at ss (+0.170 and +0.169 ns at ff), against 0.15 ns, where ``u_part0`` and ``u_part1`` stay at +0.145 and +0.112 ns, and seven port groups of the two east instances miss their hold budget outside the partition (worst ``u_part2`` samples, -0.285 ns against -0.200 ns at ss).
 Run ``r16`` met them.
-The cause in the top's clock tree to the two east partitions was not found in this run (signoff/pending, flat_timing).
+The cause in the top's clock tree to the two east partitions was not confirmed. In the first diode round after detailed routing, the global router took the non-default rule off ``clknet_0_clk_north_net6276`` (``GRT-0273``, to reduce congestion), the 4,316 um root net of the north tree, which may have slowed its east branch (signoff/pending, flat_timing).
 The scan shift simulation (20 chains, 37,544 flops), the floorplan rules, the four-state reset simulation and the SRAM pin report (worst transition 0.0396 ns at ss) pass on run ``r17``.
 
 Lines from the reports of the final layouts:
