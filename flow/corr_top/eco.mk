@@ -38,7 +38,7 @@ top-eco: | $(TOP_RESULTS)/6_final.odb
 
 $(eval $(call stamp_rule,$(TOP_STAMPS)/$(TOP_ECO_VARIANT).sum,$(call stamp_files,$(TOP_SETTINGS) $(TOP_FLOW_DIR)/eco.mk \
 	$(TOP_SDC_FILE) $(TOP_PROJECT_DIR)/constraints/corr_top_shift.sdc $(addprefix $(TOP_HOOKS)/,eco.tcl top_eco_edits.tcl top_buffers.tcl top_global_route.tcl \
-	top_padding.tcl top_clock_trim.tcl top_tree_roots.tcl top_eco_antennas.tcl)),threads $(TOP_THREADS) trim cells $(TOP_TRIM_CELLS)))
+	top_padding.tcl top_clock_trim.tcl top_tree_roots.tcl top_eco_antennas.tcl top_clock_diodes.tcl)),threads $(TOP_THREADS) trim cells $(TOP_TRIM_CELLS)))
 
 # The ECO stage reads the partition's final views
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/$(TOP_ECO_VARIANT).sum \

@@ -33,7 +33,7 @@ $(eval $(call stamp_rule,$(TOP_STAMPS)/place.sum,$(call stamp_files,$(TOP_SETTIN
 	top_place.tcl top_padding.tcl scan_stitch.tcl top_resize.tcl top_read_registers.tcl top_place_repair.tcl \
 	top_buffers.tcl)),threads $(TOP_THREADS)))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/cts.sum,$(call stamp_files,$(TOP_SETTINGS) $(TOP_SDC_FILE) $(addprefix $(TOP_HOOKS)/, \
-	top_cts_pre.tcl top_padding.tcl top_cts_repair.tcl top_buffers.tcl top_clock_report.tcl)),threads $(TOP_THREADS)))
+	top_cts_pre.tcl top_padding.tcl top_cts_repair.tcl top_buffers.tcl top_clock_diodes.tcl top_clock_report.tcl)),threads $(TOP_THREADS)))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route.sum,$(call stamp_files,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/, \
 	top_global_route.tcl top_padding.tcl antenna_jumpers.tcl)),threads $(TOP_THREADS)))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/finish.sum,$(call stamp_files,$(TOP_SETTINGS)),threads $(TOP_THREADS)))
@@ -71,9 +71,11 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sum
 # The kit's LEFs state no antenna areas, so check_antennas would see the top's
 # wires into an SRAM end on no gate, while the GDS has gates behind them.
 # The area, 0.06 um2, lies below any input gate of the cell library, so the
-# ratios that it gives err on the high side.
+# ratios that it gives err on the high side. A copy is replaced only when its
+# content changes, so that a new checkout of the script starts no stage again.
 $(TOP_SRAM_LEF_DIR)/%.lef: $(TOP_SRAM_DIR)/lef/%.lef $(TOP_PROJECT_DIR)/scripts/lef_gate_areas.tcl
-	tclsh $(TOP_PROJECT_DIR)/scripts/lef_gate_areas.tcl $< $@ 0.06
+	tclsh $(TOP_PROJECT_DIR)/scripts/lef_gate_areas.tcl $< $@.new 0.06
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 top-floorplan: | $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_STAMPS)/floorplan.sum $(TOP_SRAM_LEFS)
 	$(TOP_ORFS) do-floorplan

@@ -72,6 +72,10 @@ foreach name $::env(TOP_PART_CLOCK_DELAY) {
     puts "top_cts: clock buffer clkdelay_$name at the clk pin of $name"
 }
 
+# Give the tree's nets their antenna diodes before routing
+source [file join [file dirname [info script]] top_clock_diodes.tcl]
+clock_tree_diodes clkdiode
+
 estimate_parasitics -placement
 
 # Report where the tree clocks each kind of sink

@@ -297,6 +297,73 @@ foreach inst [$block getInsts] {
 }
 if {$fed != 4} { error "top_eco: $fed partition scan_en pins fed, 4 expected" }
 
+# Give the clock nets that the edits made their antenna diodes
+source [file join [file dirname [info script]] top_clock_diodes.tcl]
+clock_tree_diodes clkdiode_eco
+
+# Give the nets into a partition or SRAM input room for the metal inside it
+# check_antennas sees a macro only through its LEF, and the final GDS adds
+# the macro's own metal on an input's net to the top's wires at that pin.
+# Every net of the top that drives a macro input and stands above 70% of a
+# side-area ratio (the margin of the jumpers at global routing) gets a diode
+# beside each of its macro inputs, which joins the pieces that meet there.
+proc antenna_fractions {report} {
+    set stream [open $report]
+    set fractions [dict create]
+    set net ""
+    set partial 0.0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> partial]} continue
+        if {[regexp {Required ratio:\s+([0-9.]+) \(Side area\)} $line -> required] && $required > 0} {
+            set fraction [expr {$partial / $required}]
+            if {![dict exists $fractions $net] || $fraction > [dict get $fractions $net]} {
+                dict set fractions $net $fraction
+            }
+        }
+    }
+    close $stream
+    if {![dict size $fractions]} { error "top_eco: no side-area ratio read from $report" }
+    return $fractions
+}
+set antenna_report $::env(REPORTS_DIR)/6_0_eco_macro_antennas.log
+check_antennas -verbose -report_file $antenna_report
+set limit [expr {1.0 - $::env(ANTENNA_JUMPER_MARGIN) / 100.0}]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set step [expr {3 * $micron}]
+set macro_nets 0
+set macro_diodes 0
+dict for {name fraction} [antenna_fractions $antenna_report] {
+    if {$fraction <= $limit} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map [list \\ {}] $name]] }
+    if {$net eq "NULL"} { error "top_eco: the antenna report names $name, which is no net" }
+    if {[$net getSigType] eq "CLOCK"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+    }
+    if {![llength $pins]} continue
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set box [[$iterm getInst] getBBox]
+        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+        set diode [odb::dbInst_create $block $diode_master macrodiode_eco_$macro_diodes]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation [expr {int($x)}] [expr {int($y)}]
+        $diode setPlacementStatus PLACED
+        incr macro_diodes
+    }
+    puts [format "top_eco: %s at %.0f%% of its ratio, %d diodes beside its macro inputs" [$net getName] \
+        [expr {100.0 * $fraction}] [llength $pins]]
+    incr macro_nets
+}
+puts "top_eco: $macro_diodes diodes beside the macro inputs of $macro_nets nets"
+
 # Estimate every net again and read the extraction over it
 # The edits above are database calls, which the parasitics estimator does not
 # follow: with no trim buffer inserted ahead of them, the first repair after
