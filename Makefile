@@ -222,6 +222,17 @@ $(PART_FINAL_ABSTRACT)/clock_offset_fast.txt: $(PART_ECO_RESULTS)/6_final.gds $(
 		grep '^part_clock_offset' $(PART_LOGS)/part_clock_offset_$$corner.log; \
 	done
 
+# Layers of the nets behind the final partition's pins, from which the top's
+# ECO stage finds the pins whose nets climb above the pin's layer inside
+$(eval $(call stamp_rule,$(PART_WORK)/stamps/pin_layers.sum,$(call stamp_files,$(ROOT)/flow/scripts/part_pin_layers.tcl),))
+
+$(PART_FINAL_ABSTRACT)/pin_layers.txt: $(PART_ECO_RESULTS)/6_final.gds $(PART_WORK)/stamps/pin_layers.sum
+	@mkdir -p $(PART_LOGS) $(PART_FINAL_ABSTRACT)
+	PIN_LAYERS_ODB=$(PART_ECO_RESULTS)/6_final.odb PIN_LAYERS_FILE=$@ \
+		openroad -no_splash -exit $(ROOT)/flow/scripts/part_pin_layers.tcl > $(PART_LOGS)/part_pin_layers.log 2>&1 \
+		|| { tail -n 20 $(PART_LOGS)/part_pin_layers.log; exit 1; }
+	grep '^part_pin_layers' $(PART_LOGS)/part_pin_layers.log
+
 $(PART_CTS_ABSTRACT)/corr_part_fast.lib: $(PART_RESULTS)/4_cts.odb $(PART_WORK)/stamps/abstract.sum
 	$(MAKE) PART_ABSTRACT_DIR=$(PART_CTS_ABSTRACT) part-abstract-views
 

@@ -15,11 +15,12 @@ TOP_ECO_RUN = ECO_CLOCK_TRIM_DIR=$(TOP_ECO_RESULTS) \
 # The first pass makes the edits and times the nets that it changes by an
 # estimate. The second repairs again from the extraction of the first pass,
 # because an estimate missed the detour of a rerouted net in run r3
-# (runs/top_route.rst).
+# (runs/top_route.rst), and splits the nets whose antenna diodes that
+# extraction finds over the slew limit.
 TOP_ECO_FIRST = ECO_SOURCE_ODB=$(TOP_ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)/first \
 	ECO_EDITS=$(TOP_PROJECT_DIR)/flow/scripts/top_eco_edits.tcl
 TOP_ECO_SECOND = ECO_SOURCE_ODB=$(TOP_ECO_RESULTS)/6_0_eco_first.odb ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)/second \
-	ECO_EDITS=
+	ECO_EDITS=$(TOP_PROJECT_DIR)/flow/scripts/top_eco_diode_split.tcl
 
 # Cells tried ahead of the roots of the top's register trees, each timed at ss
 # and ff in a session of its own on the source database
@@ -38,11 +39,11 @@ top-eco: | $(TOP_RESULTS)/6_final.odb
 
 $(eval $(call stamp_rule,$(TOP_STAMPS)/$(TOP_ECO_VARIANT).sum,$(call stamp_files,$(TOP_SETTINGS) $(TOP_FLOW_DIR)/eco.mk \
 	$(TOP_SDC_FILE) $(TOP_PROJECT_DIR)/constraints/corr_top_shift.sdc $(addprefix $(TOP_HOOKS)/,eco.tcl top_eco_edits.tcl top_buffers.tcl top_global_route.tcl \
-	top_padding.tcl top_clock_trim.tcl top_tree_roots.tcl top_eco_antennas.tcl top_clock_diodes.tcl)),threads $(TOP_THREADS) trim cells $(TOP_TRIM_CELLS)))
+	top_padding.tcl top_clock_trim.tcl top_tree_roots.tcl top_eco_antennas.tcl top_clock_diodes.tcl top_eco_diode_split.tcl)),threads $(TOP_THREADS) trim cells $(TOP_TRIM_CELLS)))
 
 # The ECO stage reads the partition's final views
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/$(TOP_ECO_VARIANT).sum \
-		$(TOP_PART_FAST_LIB) $(TOP_PART_DIR)/clock_offset_fast.txt $(TOP_PART_GDS)
+		$(TOP_PART_FAST_LIB) $(TOP_PART_DIR)/clock_offset_fast.txt $(TOP_PART_DIR)/pin_layers.txt $(TOP_PART_GDS)
 	@mkdir -p $(TOP_ECO_SPEF_DIR)/first $(TOP_ECO_SPEF_DIR)/second $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	ECO_STAGE=extract $(TOP_ECO_FIRST) $(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_0_extract_first
 	for corner in slow fast; do \

@@ -53,52 +53,9 @@ foreach net [$block getNets] {
 puts "top_eco: $renamed nets renamed apart from their instances"
 
 # Split nets whose slew is over the limit at an antenna diode
-# In run r16 the flow's antenna repair left 33 diodes on u_part1's
-# tbl_bds_rdata[11] (net5821), whose route then measured 6.2 kOhm and 0.427 pF
-# in the extraction, and the diodes saw 2.76 ns at ss against 1.5 ns.
-# repair_design, which buffers from estimated wires, inserted nothing there.
-# Taking the diodes off such a net crashed the stage's antenna repair (a
-# segmentation fault in its diode placement), so the net is split instead:
-# the half of its loads farther from the driver, diodes and all, move behind
-# a buf_16 at the nearest of them, and the stage routes both nets again. This
-# comes before the database edits below, after which insert_buffer stops with
-# EST-0104.
-set slow_scenes [list [sta::find_scene slow]]
-set slow_nets [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
-    set net [[$inst findITerm DIODE] getNet]
-    if {$net eq "NULL" || [dict exists $slow_nets [$net getName]]} continue
-    set vertex [lindex [[get_pins [$inst getName]/DIODE] vertices] 0]
-    set slew [expr {max([$vertex slew_scenes_string rise $slow_scenes max 0 4], \
-        [$vertex slew_scenes_string fall $slow_scenes max 0 4])}]
-    if {$slew > 1.5} { dict set slow_nets [$net getName] [list $net $slew] }
-}
-dict for {name entry} $slow_nets {
-    lassign $entry net slew
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-    }
-    if {$driver eq "" || [llength $loads] < 2} {
-        puts [format "top_eco: %s at %.3f ns at ss has no driver and loads to split" $name $slew]
-        continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set keyed [lmap load $loads {
-        lassign [$load getAvgXY] found lx ly
-        list $load [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly
-    }]
-    set sorted [lsort -integer -index 1 $keyed]
-    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    lassign [lindex $far 0] nearest distance bx by
-    set pins [lmap entry $far { set load [lindex $entry 0]; format "%s/%s" [[$load getInst] getName] [[$load getMTerm] getName] }]
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $pins \
-        -location [list [expr {$bx / $micron}] [expr {$by / $micron}]] -buffer_name slewsplit_eco -net_name slewsplit_eco_net]
-    puts [format "top_eco: %s at %.3f ns at ss split, %d of its %d loads behind %s, %.0f um from the driver" \
-        $name $slew [llength $far] [llength $loads] [get_full_name $buffer] [expr {$distance / $micron}]]
-}
+# This comes before the database edits below, after which insert_buffer
+# stops with EST-0104.
+source [file join [file dirname [info script]] top_eco_diode_split.tcl]
 
 # Trim the register trees to the partitions' final clock trees
 # The top's tree is balanced on the partition's abstract after its clock tree,
@@ -151,6 +108,36 @@ if {$best ne "none"} {
 # room. Here they act only on a database built without them.
 source [file join [file dirname [info script]] top_buffers.tcl]
 buffer_row_crossings 300
+
+# Take the antenna diodes off the clock nets while the splits count loads
+# The splits count every load of a net, and with the tree's diodes the first
+# ECO of run r18 found 35 branches crowded that the clock tree hook had left
+# at 16 buffers or fewer, and routed their parent nets again (up to 3.1 mm
+# for a span of 750 um). Each diode goes back, after the splits, to the net
+# of the clock sink that was nearest to it.
+set clock_diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    set iterm [$inst findITerm DIODE]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach sink [$net getITerms] {
+        if {$sink eq $iterm || [$sink isOutputSignal]} continue
+        if {[[[$sink getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+        lassign [$sink getAvgXY] found sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $sink
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} continue
+    lappend clock_diodes [list $iterm $nearest]
+    $iterm disconnect
+}
+
 split_wide_leaves 150 clkleaf_eco
 split_crowded_branches 16 clkbranch_eco
 
@@ -219,6 +206,12 @@ proc split_branch_sides {branch_prefix max_span_um prefix} {
     puts "top_eco: $added branch copies by the side of the SRAM row and by length"
 }
 split_branch_sides clkbranch_eco 600 clkside_eco
+
+foreach entry $clock_diodes {
+    lassign $entry iterm sink
+    $iterm connect [$sink getNet]
+}
+puts "top_eco: [llength $clock_diodes] clock net diodes taken off for the splits and put back"
 
 # Give each far SRAM clock pin a buffer of its own
 # The clock tree hook joins each SRAM clock pin to the nearest leaf net, and
@@ -301,12 +294,15 @@ if {$fed != 4} { error "top_eco: $fed partition scan_en pins fed, 4 expected" }
 source [file join [file dirname [info script]] top_clock_diodes.tcl]
 clock_tree_diodes clkdiode_eco
 
-# Give the nets into a partition or SRAM input room for the metal inside it
+# Give the nets into partition and SRAM pins room for the metal inside them
 # check_antennas sees a macro only through its LEF, and the final GDS adds
-# the macro's own metal on an input's net to the top's wires at that pin.
-# Every net of the top that drives a macro input and stands above 70% of a
-# side-area ratio (the margin of the jumpers at global routing) gets a diode
-# beside each of its macro inputs, which joins the pieces that meet there.
+# the macro's own metal on a pin's net to the top's wires at that pin. A diode
+# beside the pin joins every piece that meets there. It goes beside each
+# partition pin whose net inside climbs above the pin's layer (the partition's
+# pin_layers.txt), since its gates and drivers then join the top's wires only
+# through the higher layer, and beside each partition or SRAM input whose net
+# stands above 70% of a side-area ratio (the margin of the jumpers at global
+# routing).
 proc antenna_fractions {report} {
     set stream [open $report]
     set fractions [dict create]
@@ -326,43 +322,73 @@ proc antenna_fractions {report} {
     if {![dict size $fractions]} { error "top_eco: no side-area ratio read from $report" }
     return $fractions
 }
+
+# Find the partition pins whose nets climb
+set climbing {}
+set stream [open [file join [file dirname $part_lef] pin_layers.txt]]
+foreach line [split [read $stream] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 4} { error "top_eco: unparsed pin layer line: $line" }
+    lassign $line name direction pin_layer inside_layer
+    if {$inside_layer ne $pin_layer} { lappend climbing $name }
+}
+close $stream
+set diode_pins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "corr_part"} continue
+    foreach name $climbing {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} { error "top_eco: corr_part has no pin $name" }
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        dict set diode_pins "[$inst getName]/$name" $iterm
+    }
+}
+set climbing_pins [dict size $diode_pins]
+
+# Find the macro inputs of nets near their ratio
 set antenna_report $::env(REPORTS_DIR)/6_0_eco_macro_antennas.log
 check_antennas -verbose -report_file $antenna_report
 set limit [expr {1.0 - $::env(ANTENNA_JUMPER_MARGIN) / 100.0}]
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set step [expr {3 * $micron}]
-set macro_nets 0
-set macro_diodes 0
+set near_nets 0
 dict for {name fraction} [antenna_fractions $antenna_report] {
     if {$fraction <= $limit} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map [list \\ {}] $name]] }
     if {$net eq "NULL"} { error "top_eco: the antenna report names $name, which is no net" }
     if {[$net getSigType] eq "CLOCK"} continue
-    set pins {}
+    set found 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            dict set diode_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+            set found 1
+        }
     }
-    if {![llength $pins]} continue
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found x y
-        set box [[$iterm getInst] getBBox]
-        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
-            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
-            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
-            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
-        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
-        set diode [odb::dbInst_create $block $diode_master macrodiode_eco_$macro_diodes]
-        [$diode findITerm DIODE] connect $net
-        $diode setLocation [expr {int($x)}] [expr {int($y)}]
-        $diode setPlacementStatus PLACED
-        incr macro_diodes
+    if {$found} {
+        puts [format "top_eco: %s at %.0f%% of its ratio" [$net getName] [expr {100.0 * $fraction}]]
+        incr near_nets
     }
-    puts [format "top_eco: %s at %.0f%% of its ratio, %d diodes beside its macro inputs" [$net getName] \
-        [expr {100.0 * $fraction}] [llength $pins]]
-    incr macro_nets
 }
-puts "top_eco: $macro_diodes diodes beside the macro inputs of $macro_nets nets"
+
+# Place a diode beside each pin, off the macro's nearest edge
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set step [expr {3 * $micron}]
+set macro_diodes 0
+dict for {name iterm} $diode_pins {
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    set diode [odb::dbInst_create $block $diode_master macrodiode_eco_$macro_diodes]
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    $diode setLocation [expr {int($x)}] [expr {int($y)}]
+    $diode setPlacementStatus PLACED
+    incr macro_diodes
+}
+puts "top_eco: $macro_diodes diodes beside macro pins, $climbing_pins partition pins whose nets climb inside\
+    and the macro inputs of $near_nets nets above 70% of a ratio"
 
 # Estimate every net again and read the extraction over it
 # The edits above are database calls, which the parasitics estimator does not
