@@ -21,19 +21,42 @@ while {[gets $stream line] >= 0} {
     if {[regexp {^\s*ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} { dict set part_areas $pin [list [lindex [dict get $part_areas $pin] 0] $area] }
 }
 close $stream
+
+# Find the partition pins whose nets climb above the pin's layer inside
+# Such a net joins its gates to the top's wires only through the higher
+# metal, so the pieces of the pin's layer and below meet no gate inside. Each
+# such input is given here the 0.06 um2 of an input with no gate: with
+# the buffer's gate area of the abstract, check_antennas read 1,441.6 on the
+# met3 of u_part3's tbl_sec_rvalid where the GDS gave 5,941.2 (run r18).
+set climbing {}
+set stream [open [file join [file dirname $part_lef] pin_layers.txt]]
+foreach line [split [read $stream] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 4} { error "top_eco: unparsed pin layer line: $line" }
+    lassign $line name direction pin_layer inside_layer
+    if {$inside_layer ne $pin_layer} { lappend climbing $name }
+}
+close $stream
+
 set part_master [[ord::get_db] findMaster corr_part]
 set updated 0
+set lowered 0
 foreach mterm [$part_master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     set name [$mterm getName]
     if {![dict exists $part_areas $name]} { error "top_eco: pin $name of corr_part is not in $part_lef" }
     lassign [dict get $part_areas $name] gate diff
+    if {$gate > 0 && $name in $climbing} {
+        set gate 0.06
+        incr lowered
+    }
     set model [$mterm createDefaultAntennaModel]
     if {$gate > 0} { $model addGateAreaEntry $gate }
     if {$diff > 0} { $mterm addDiffAreaEntry $diff }
     incr updated
 }
-puts "top_eco: antenna areas of $updated corr_part pins taken from [file tail [file dirname $part_lef]]/corr_part.lef"
+puts "top_eco: antenna areas of $updated corr_part pins taken from [file tail [file dirname $part_lef]]/corr_part.lef,\
+    $lowered inputs whose nets climb inside at 0.06 um2"
 
 # Rename nets that share a name with an instance
 # A SPEF name map gives both the same index, and sign-off's extraction then
@@ -323,16 +346,7 @@ proc antenna_fractions {report} {
     return $fractions
 }
 
-# Find the partition pins whose nets climb
-set climbing {}
-set stream [open [file join [file dirname $part_lef] pin_layers.txt]]
-foreach line [split [read $stream] \n] {
-    if {[string match #* $line] || [string trim $line] eq ""} continue
-    if {[llength $line] != 4} { error "top_eco: unparsed pin layer line: $line" }
-    lassign $line name direction pin_layer inside_layer
-    if {$inside_layer ne $pin_layer} { lappend climbing $name }
-}
-close $stream
+# Find the instance pins of the climbing nets
 set diode_pins [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "corr_part"} continue
