@@ -38,17 +38,19 @@ The text views are committed under views/, and views/MANIFEST.rst lists the size
 
 Each constraint file stands alone and needs no file of the sign-off tool.
 The partition's files give the budget reference as a number for each corner, and the top's files give it as the clock pin of one top register (``-reference_pin``), the one that the sign-off procedure picked for the mean arrival.
-The text views of both levels are committed from run ``r17``.
-Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r16`` it equals sign-off in both modes at ss and ff at both levels (difference under 0.0001 ns; top func setup at ss +1.989 ns); it has not been run on the views of run ``r17``.
+The text views of both levels are committed from run ``r18``.
+Each sign-off run compares the committed LEF, Liberty and SDC with the ones that ``make handoff`` has just written, and ``make handoff-readback`` reads every LEF and Liberty into a fresh OpenROAD session and times both levels on them. On the views of run ``r18`` it equals sign-off in both modes at ss and ff at both levels (difference at most 0.0001 ns; top func setup at ss +1.875 ns).
 
 Antenna areas
 -------------
 
+Every signal pin of the partition but ``clk`` has a ``buf_6`` placed beside it by the partition's ECO stage, so the partition adds little metal to each of your nets. Where the south groups are crowded, legalization put some of these buffers up to 56 um from their pins.
 The LEF of each level states, for every signal pin, the gate area of the cells on its net inside the block, and 0.06 um2 for an input with no gate behind it.
 It states the diffusion area of the drivers and diodes on the net only where the net's wires inside the block stay on or below the pin's layer, because a diffusion protects your wires only from the metal that joins it.
 Where a pin states no diffusion, your antenna repair must protect the wires to that pin by itself.
 The metal inside the block is not stated, because OpenROAD's check_antennas does not read partial metal areas from a macro LEF.
-That metal adds to your wires on the same net, so repair the nets into a block pin with margin (the top repairs its jumpers to 70% of each ratio) and measure the merged GDS with ``make gds-antenna``, which counts the metal and gates inside every macro.
+That metal adds to your wires on the same net, so repair the nets into a block pin with margin and measure the merged GDS with ``make gds-antenna``, which counts the metal and gates inside every macro.
+The top repairs its jumpers to 70% of each ratio, and its ECO stage puts a diode beside each partition pin whose net inside climbs above the pin's layer and beside each partition or SRAM input whose net stands above 70% of a ratio.
 The top's flow and sign-off read copies of the PDK's SRAM LEFs in which every input has a gate area of 0.06 um2, which ``scripts/lef_gate_areas.tcl`` writes at run time, because the PDK's LEFs state no antenna areas.
 
 Placing the partition
@@ -142,6 +144,8 @@ The clock ``clk`` (clock ``core``, 12.218 ns) enters the top on met2 at the sout
 At the pin it is split into a net for the registers south of the SRAM row and a net that runs up the gap to the north channel, so no clock wire crosses an SRAM.
 Each partition ``clk`` pin has a ``clkbuf_16`` beside it, and the top's ECO stage may put a buffer ahead of each register tree of the top, as the next section describes.
 Tree nets are routed on met3 to met5 and leaf nets on the signal layers.
+Every clock buffer, partition ``clk`` pin and SRAM clock pin of the tree has an antenna diode beside it from the clock tree stage on, so no antenna round after detailed routing routes a tree net again.
+Such a round lets the global router take a net's non-default rule off and detour it.
 
 Feed each partition's ``clk`` pin early by that partition's insertion delay.
 Its Liberty view gives the delay as the clock tree paths of the ``clk`` pin, for a sharp edge at the pin.
@@ -417,13 +421,13 @@ Run ``r16``, whose floorplan places the last inverters of all pins before the ot
 Open items
 ----------
 
-Run ``r16`` gave SIGNOFF PASS at both levels.
-Run ``r17``, whose views are committed, gives SIGNOFF OPEN at both levels.
-The partition's drivers of the east feedthrough buffers break the slew limit on 7 pins (worst 1.674 ns against 1.5 at ss) and the capacitance limit on 4 (worst 222.3 fF against 198.7), and the top's levels check follows the partition.
-Three pieces of the top's merged GDS stay over their antenna ratio (``make gds-antenna``, worst met2 486.9 against 400), each on a net into a partition pin.
-Flat timing of run ``r17`` fails: ``u_part2`` and ``u_part3`` are clocked about 0.50 ns after the top registers' mean at ss against 0.15 ns, and seven of their port groups miss the hold budget outside the partition.
-These items stay open as well, each with its figure in signoff/pending, and none of them is a sign-off check:
+Run ``r18``, whose views are committed, gives SIGNOFF PASS at both levels, and its flat timing and GDS antenna check pass.
+It was not built by one ``make signoff`` from a clean checkout.
+The partition's LEF states the gate area of the buffer behind each signal pin, also for the 59 pins whose nets inside climb above the pin's layer and join that buffer to the pin's metal only through a higher layer.
+Those pins are listed in ``build/corr_part/abstract/pin_layers.txt``, which ``make`` writes from the final partition.
+Treat such an input as an input with no gate (0.06 um2) in your antenna check and put a diode beside it, as the top's ECO stage does.
+These items stay open, each with its figure in signoff/pending, and none of them is a sign-off check:
 
-- Detailed routing moves some of the top's clock tree nets onto met1 and met2 (5.4% and 7.8% of the tree wiring); the clock pin slew, the port skew and the arrival at the partitions are met.
-- The nets that feed the partitions' ``scan_en`` pins run mostly on met1 (1,906 of 2,509 um to ``u_part3``); ``scan_en`` still reaches the partitions 13.8 to 14.4 ns after the clock edge at ss against 20.0 ns.
+- Detailed routing moves some of the top's clock tree nets onto met1 and met2 (6.6% and 10.4% of the tree wiring); the clock pin slew, the port skew and the arrival at the partitions are met.
+- The nets that feed the partitions' ``scan_en`` pins run partly on met1 (808 of 1,499 um to ``u_part2``); ``scan_en`` still reaches the partitions 13.8 to 14.8 ns after the clock edge at ss against 20.0 ns.
 - No BeiDou B1C chips are typed in from the interface control document, and the testbench weaknesses listed there.

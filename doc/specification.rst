@@ -257,6 +257,7 @@ Snapshot feedthrough
 The snapshot bus passes one flop stage in each partition, placed midway between the west and east pins.
 Each feedthrough pin has a ``buf_6`` beside it, placed by the partition's ECO stage, so the long wires to and from the flop stage end on a gate and a driver inside the partition and the nets across the channel between neighbours are a few microns long.
 Without them, a west pin's gates and the neighbour's east wire would join into one met3 piece that neither partition's antenna check sees (run record, Antenna ratios on the merged GDS).
+Every other signal pin but ``clk`` has such a buffer too, for the same reason.
 A beat at the top's west port is captured in ``u_part0`` to ``u_part3`` on four successive edges and leaves the east port four cycles after it entered, against a limit of five.
 
 The top adds no register on this bus, because a register at each die edge would make the latency six cycles.

@@ -409,3 +409,13 @@ Records of the runs that decided something are linked in the last column. The pa
      - 0
      - 208,126 (top), 568,675 (partition)
      - :doc:`antenna`
+   * - ``corr_part`` and ``corr_top`` ``r18``, partition pin buffers and second ECO pass, clock tree diodes, diodes at the partition pins whose nets climb
+     - 668e27b for the partition's ECO, c1a12c2 for the top from its floorplan, the top's ECO again at 7d7438d and 84d2ab4; judged at 668e27b (partition) and 84d2ab4 (top)
+     - sign-off: SIGNOFF PASS on both levels; FLAT PASS in both modes at ss and ff; ``make gds-antenna`` passes at both levels
+     - +1.875 (top), +0.070 (partition)
+     - 0
+     - +0.068 (top), +0.114 (partition)
+     - 0
+     - 0
+     - 213,292 (top), 570,876 (partition)
+     - :doc:`layout_mends`

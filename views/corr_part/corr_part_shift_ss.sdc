@@ -18,7 +18,7 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Count budgets from the mean clock arrival
-# Mean clock arrival of core at ss_100C_1v60: 3.3732 ns (early 3.2046 ns, late 3.5419 ns, 8606 registers)
+# Mean clock arrival of core at ss_100C_1v60: 3.3786 ns (early 3.2096 ns, late 3.5475 ns, 8606 registers)
 # Each -max delay below is its budget plus the late figure, and each -min
 # delay its budget plus the early figure. Output delays subtract them. This
 # gives the slack of a delay against a register at the mean, whose clock
@@ -31,31 +31,31 @@ set_load 0.010 [all_outputs]
 # last shift edge must reach the SCE pin of every scan flop and channel clock
 # gate before the capture edge.
 # Budget max 20.0 ns, min -0.2 ns
-set_input_delay -clock core -max 23.5419 [get_ports {scan_en scan_in[*]}]
-set_input_delay -clock core -min 3.0046 [get_ports {scan_en scan_in[*]}]
+set_input_delay -clock core -max 23.5475 [get_ports {scan_en scan_in[*]}]
+set_input_delay -clock core -min 3.0096 [get_ports {scan_en scan_in[*]}]
 # Budget max 20.0 ns, min -0.2 ns
-set_output_delay -clock core -max 16.4581 [get_ports {scan_out[*]}]
-set_output_delay -clock core -min -3.4046 [get_ports {scan_out[*]}]
+set_output_delay -clock core -max 16.4525 [get_ports {scan_out[*]}]
+set_output_delay -clock core -min -3.4096 [get_ports {scan_out[*]}]
 
 # Functional ports
 # They keep their functional budgets, so that the register stages at the ports
 # are also held for hold while the chains shift.
 # Budget max 7.0 ns, min -0.2 ns
-set_input_delay -clock core -max 10.5419 [get_ports rst_n]
-set_input_delay -clock core -min 3.0046 [get_ports rst_n]
+set_input_delay -clock core -max 10.5475 [get_ports rst_n]
+set_input_delay -clock core -min 3.0096 [get_ports rst_n]
 
 # Budget max 6.2 ns, min -0.2 ns
-set_input_delay -clock core -max 9.7419 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
-set_input_delay -clock core -min 3.0046 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
+set_input_delay -clock core -max 9.7475 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
+set_input_delay -clock core -min 3.0096 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
 
 # Budget max 6.2 ns, min -0.2 ns
-set_output_delay -clock core -max 2.6581 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
-set_output_delay -clock core -min -3.4046 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
+set_output_delay -clock core -max 2.6525 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
+set_output_delay -clock core -min -3.4096 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
 
 # Budget max 7.0 ns, min -0.2 ns
-set_input_delay -clock core -max 10.5419 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
-set_input_delay -clock core -min 3.0046 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
+set_input_delay -clock core -max 10.5475 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
+set_input_delay -clock core -min 3.0096 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
 
 # Budget max 7.0 ns, min -0.3 ns
-set_output_delay -clock core -max 3.4581 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
-set_output_delay -clock core -min -3.5046 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
+set_output_delay -clock core -max 3.4525 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
+set_output_delay -clock core -min -3.5096 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]

@@ -18,7 +18,7 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Count budgets from the mean clock arrival
-# Mean clock arrival of core at tt_025C_1v80: 1.8483 ns (early 1.7559 ns, late 1.9407 ns, 8606 registers)
+# Mean clock arrival of core at tt_025C_1v80: 1.8517 ns (early 1.7591 ns, late 1.9442 ns, 8606 registers)
 # Each -max delay below is its budget plus the late figure, and each -min
 # delay its budget plus the early figure. Output delays subtract them. This
 # gives the slack of a delay against a register at the mean, whose clock
@@ -31,31 +31,31 @@ set_load 0.010 [all_outputs]
 # last shift edge must reach the SCE pin of every scan flop and channel clock
 # gate before the capture edge.
 # Budget max 20.0 ns, min -0.2 ns
-set_input_delay -clock core -max 21.9407 [get_ports {scan_en scan_in[*]}]
-set_input_delay -clock core -min 1.5559 [get_ports {scan_en scan_in[*]}]
+set_input_delay -clock core -max 21.9442 [get_ports {scan_en scan_in[*]}]
+set_input_delay -clock core -min 1.5591 [get_ports {scan_en scan_in[*]}]
 # Budget max 20.0 ns, min -0.2 ns
-set_output_delay -clock core -max 18.0593 [get_ports {scan_out[*]}]
-set_output_delay -clock core -min -1.9559 [get_ports {scan_out[*]}]
+set_output_delay -clock core -max 18.0558 [get_ports {scan_out[*]}]
+set_output_delay -clock core -min -1.9591 [get_ports {scan_out[*]}]
 
 # Functional ports
 # They keep their functional budgets, so that the register stages at the ports
 # are also held for hold while the chains shift.
 # Budget max 7.0 ns, min -0.2 ns
-set_input_delay -clock core -max 8.9407 [get_ports rst_n]
-set_input_delay -clock core -min 1.5559 [get_ports rst_n]
+set_input_delay -clock core -max 8.9442 [get_ports rst_n]
+set_input_delay -clock core -min 1.5591 [get_ports rst_n]
 
 # Budget max 6.2 ns, min -0.2 ns
-set_input_delay -clock core -max 8.1407 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
-set_input_delay -clock core -min 1.5559 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
+set_input_delay -clock core -max 8.1442 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
+set_input_delay -clock core -min 1.5591 [get_ports {snap_in_valid snap_in_addr[*] snap_in_data[*]}]
 
 # Budget max 6.2 ns, min -0.2 ns
-set_output_delay -clock core -max 4.2593 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
-set_output_delay -clock core -min -1.9559 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
+set_output_delay -clock core -max 4.2558 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
+set_output_delay -clock core -min -1.9591 [get_ports {snap_out_valid snap_out_addr[*] snap_out_data[*]}]
 
 # Budget max 7.0 ns, min -0.2 ns
-set_input_delay -clock core -max 8.9407 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
-set_input_delay -clock core -min 1.5559 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
+set_input_delay -clock core -max 8.9442 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
+set_input_delay -clock core -min 1.5591 [get_ports {sample_i[*] sample_q[*] epoch_tick cfg_valid cfg_data[*] meas_credit tbl_gps_rvalid tbl_gps_rdata[*] tbl_bds_rvalid tbl_bds_rdata[*] tbl_sec_rvalid tbl_sec_rdata[*]}]
 
 # Budget max 7.0 ns, min -0.3 ns
-set_output_delay -clock core -max 5.0593 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
-set_output_delay -clock core -min -2.0559 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
+set_output_delay -clock core -max 5.0558 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
+set_output_delay -clock core -min -2.0591 [get_ports {meas_valid meas_data[*] tbl_gps_req tbl_gps_addr[*] tbl_bds_req tbl_bds_addr[*] tbl_sec_req tbl_sec_addr[*]}]
