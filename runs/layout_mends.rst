@@ -1,5 +1,5 @@
 Clock root, feedthrough drivers and antennas at the partition pins
-=================================================================
+==================================================================
 
 Run ``r17`` left three faults in the delivered layout: flat timing clocked ``u_part2`` and ``u_part3`` about 0.50 ns after the top registers' mean at ss, the partition's electrical check failed on the drivers of the new east feedthrough buffers, and three pieces of the top's merged GDS stayed over their antenna ratio.
 Run ``r18`` mends all three in the flow scripts.
